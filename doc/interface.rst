@@ -1,0 +1,863 @@
+======================
+Taconite-TPE interface
+======================
+
+``tpe_top`` meets the chip at three ports: a host port of requests and
+responses in ``clk_core``, an AXI4 fill master in ``clk_fabric`` and a TAP in
+``tck``. Each of the eight ``tpe_slice`` copies meets the top only at its
+station on the spine. The bit layouts of requests, responses, directory
+entries and map entries are given in Taconite-TPE specification, section
+Formats, and the hash in section Mapping and hash of the same document.
+
+Top ports
+=========
+
+Host port
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``host_req_valid``
+     - in
+     - 1
+     - ``clk_core``
+     - a request is offered
+   * - ``host_req_ready``
+     - out
+     - 1
+     - ``clk_core``
+     - the engine takes the request, driven from a register
+   * - ``host_req_data``
+     - in
+     - 96
+     - ``clk_core``
+     - host request
+   * - ``host_rsp_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - a response is offered, driven from a register
+   * - ``host_rsp_ready``
+     - in
+     - 1
+     - ``clk_core``
+     - the host takes the response
+   * - ``host_rsp_data``
+     - out
+     - 64
+     - ``clk_core``
+     - host response
+
+A transfer takes place at a ``clk_core`` edge at which valid and ready are
+both 1. ``host_req_ready`` does not depend on ``host_req_valid`` in the same
+cycle, and the engine does not require the host to hold a request that has not
+been taken. Once ``host_rsp_valid`` is 1 it stays 1, with ``host_rsp_data``
+unchanged, until the response is taken. The engine takes at most one request
+and sends at most one response per cycle.
+
+The tag is returned unchanged and is not checked. Two outstanding requests
+with the same tag are both answered, and the host cannot tell their responses
+apart. Responses may return in any order, also for requests on one extent.
+Their contents follow the rules in `Request outcomes`_.
+
+Fill port
+---------
+
+The fill port is an AXI4 master in ``clk_fabric``. All of its transactions are
+single beats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Value or meaning
+   * - ``fill_awvalid``, ``fill_awready``
+     - out, in
+     - 1, 1
+     - write address handshake
+   * - ``fill_awid``
+     - out
+     - 8
+     - ``{slice_id, entry}``, or 0xFF for the status record
+   * - ``fill_awaddr``
+     - out
+     - 48
+     - map entry address, or status record address
+   * - ``fill_awlen``
+     - out
+     - 8
+     - 0
+   * - ``fill_awsize``
+     - out
+     - 3
+     - 3 (8 bytes) for a map write, 4 (16 bytes) for the status record
+   * - ``fill_awburst``
+     - out
+     - 2
+     - 1 (INCR)
+   * - ``fill_wvalid``, ``fill_wready``
+     - out, in
+     - 1, 1
+     - write data handshake
+   * - ``fill_wdata``
+     - out
+     - 128
+     - map entry in the lane of address bit 3, other lane 0, or the record
+   * - ``fill_wstrb``
+     - out
+     - 16
+     - 0x00FF (address bit 3 = 0), 0xFF00 (bit 3 = 1), 0xFFFF for the record
+   * - ``fill_wlast``
+     - out
+     - 1
+     - 1
+   * - ``fill_bvalid``, ``fill_bready``
+     - in, out
+     - 1, 1
+     - write response handshake
+   * - ``fill_bid``
+     - in
+     - 8
+     - ID of the answered write
+   * - ``fill_bresp``
+     - in
+     - 2
+     - any value other than OKAY (0) is an error
+   * - ``fill_arvalid``, ``fill_arready``
+     - out, in
+     - 1, 1
+     - read address handshake
+   * - ``fill_arid``
+     - out
+     - 8
+     - ``{slice_id, entry}``
+   * - ``fill_araddr``
+     - out
+     - 48
+     - map entry address
+   * - ``fill_arlen``
+     - out
+     - 8
+     - 0
+   * - ``fill_arsize``
+     - out
+     - 3
+     - 3 (8 bytes)
+   * - ``fill_arburst``
+     - out
+     - 2
+     - 1 (INCR)
+   * - ``fill_rvalid``, ``fill_rready``
+     - in, out
+     - 1, 1
+     - read data handshake
+   * - ``fill_rid``
+     - in
+     - 8
+     - ID of the answered read
+   * - ``fill_rdata``
+     - in
+     - 128
+     - map entry in the lane of address bit 3, other lane ignored
+   * - ``fill_rresp``
+     - in
+     - 2
+     - any value other than OKAY (0) is an error
+   * - ``fill_rlast``
+     - in
+     - 1
+     - ignored
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk_core``
+     - in
+     - 1
+     - 900 MHz core clock, 10 ns in shift mode
+   * - ``clk_fabric``
+     - in
+     - 1
+     - 600 MHz fill port clock, asynchronous to ``clk_core``, 10 ns in shift
+       mode
+   * - ``tck``
+     - in
+     - 1
+     - 100 MHz TAP clock
+   * - ``rst_core_n``
+     - in
+     - 1
+     - core reset, active low, asynchronous at the pin
+   * - ``rst_fabric_n``
+     - in
+     - 1
+     - fabric reset, active low, asynchronous at the pin
+   * - ``tms``, ``tdi``
+     - in
+     - 1, 1
+     - TAP mode select and data in, sampled on the rising edge of ``tck``
+   * - ``tdo``
+     - out
+     - 1
+     - TAP data out, changes on the falling edge of ``tck``
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable and the test enable of all clock gates
+   * - ``test_mode``
+     - in
+     - 1
+     - 1 in shift mode, routes the reset pins past their synchronizers
+   * - ``scan_in``
+     - in
+     - 36
+     - chain inputs, unread in the RTL
+   * - ``scan_out``
+     - out
+     - 36
+     - chain outputs, 0 in the RTL
+
+Bit ``4*s + c`` of ``scan_in`` and ``scan_out`` is chain ``c`` of slice ``s``.
+Bits 32 and 33 are the top's ``clk_core`` chains, bit 34 its ``clk_fabric``
+chain and bit 35 its ``tck`` chain. In functional and BIST modes ``scan_en``
+and ``test_mode`` are 0.
+
+Request outcomes
+================
+
+A read, write or unmap executes against the running state of its extent. That
+is the state that the backing map held, changed by every earlier request on
+the same (volume, vext) in request order. This holds whether the request hits
+in the cache, waits on a fetch or meets a pending change. The state is either
+unmapped or mapped to a physical extent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - State or condition
+     - Status
+     - pext
+     - State after
+   * - read, write, unmap
+     - directory entry of the volume invalid
+     - ERROR
+     - 0
+     - unchanged
+   * - write, unmap
+     - volume read_only
+     - ERROR
+     - 0
+     - unchanged
+   * - read
+     - mapped to P
+     - MAPPED
+     - P
+     - unchanged
+   * - read
+     - unmapped
+     - UNMAPPED
+     - 0
+     - unchanged
+   * - write
+     - mapped to P
+     - MAPPED
+     - P
+     - unchanged
+   * - write
+     - unmapped, the pool has a free extent in this slice
+     - ALLOCATED
+     - new Q
+     - mapped to Q
+   * - write
+     - unmapped, the pool has no free extent in this slice
+     - POOL_EMPTY
+     - 0
+     - unchanged
+   * - unmap
+     - mapped to P
+     - UNMAPPED
+     - P
+     - unmapped, P released if in range
+   * - unmap
+     - unmapped
+     - UNMAPPED
+     - 0
+     - unchanged
+   * - read, write, unmap
+     - its fetch returned RRESP other than OKAY
+     - ERROR
+     - 0
+     - unchanged
+   * - read, write, unmap
+     - its fetch was lost to a fabric reset
+     - ERROR
+     - 0
+     - unchanged
+   * - configure
+     - see `Configuration`_
+     - CONFIGURED
+     - 0
+     - none
+
+A request uses the directory entry (valid, read_only, pool) that is in force
+when it is looked up. A new extent ``Q`` is the extent of a free bitmap bit of
+the volume's pool in the slice that owns the extent (Taconite-TPE
+specification, section Mapping and hash). Which free bit is taken is not
+specified, except that after a reset or a BIST sweep, and until the first
+release into that pool and slice, the bits are taken in ascending order from
+bit 0 of word 0. An extent ``P`` is released only when it lies in this slice's
+range of a configured pool, as Taconite-TPE specification, section Release,
+defines. A release increments that pool's free count and an allocation
+decrements it.
+
+Configuration
+=============
+
+A configure packet is answered exactly once, with CONFIGURED and its tag, by
+the top. Kinds 0 and 1 go to all eight slices and are answered after all of
+them have applied them. Kinds 2 and 3 stay in the top and are answered after
+the top has applied them. Requests behind a configure packet may be taken
+before its response is sent, and the host need not wait for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Applied
+     - Requests ahead of it
+     - Requests behind it
+   * - 0, pool base
+     - in each slice, once every earlier request to that slice has executed,
+       waiting requests included
+     - use the old base
+     - use the new base
+   * - 1, directory
+     - in each slice, in request order at lookup
+     - use the old entry, also while waiting on a fetch
+     - use the new entry
+   * - 2, low-water
+     - at the top when decoded
+     - not affected
+     - not affected
+   * - 3, fill region
+     - at the top when decoded
+     - their AXI transactions not yet issued may use either region
+     - AXI transactions issued after it use the new region
+
+A pool base change moves only the range that the slice's bitmap stands for. It
+keeps the bitmap and the free count, so extents allocated before the change
+are not freed. A new threshold takes effect at once, and a pool whose free
+count is then below it causes a status record as in `Low-water status`_. The
+system sets the fill region while no read, write or unmap is outstanding, for
+example after a core reset and before the first request. After a core reset
+all configuration is at its reset value (Taconite-TPE specification, section
+Resets).
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - any requests on one (volume, vext)
+     - values as if executed one at a time in request order, response order
+       free
+   * - several first writes to one unmapped extent
+     - the first in request order gets ALLOCATED Q, every later one MAPPED
+       Q, one allocation in all (if the pool is empty, all get
+       POOL_EMPTY)
+   * - write, unmap, write on one unmapped extent
+     - ALLOCATED Q, UNMAPPED Q, then ALLOCATED with any free extent
+       (possibly Q again)
+   * - write, read on one unmapped extent
+     - ALLOCATED Q, MAPPED Q
+   * - unmap, unmap on one extent mapped to P
+     - UNMAPPED P, UNMAPPED 0, P released once
+   * - unmap, write back to back on one extent mapped to P
+     - UNMAPPED P, ALLOCATED Q with any free extent
+   * - read right behind the install of its extent
+     - sees the installed state
+   * - unmap while the map write of the allocation waits for B
+     - UNMAPPED Q, and the backing map ends unmapped (a second map write
+       follows B)
+   * - allocations in one pool and slice
+     - distinct extents, at most one per cycle, which free extent is free
+   * - allocations in one pool, different slices
+     - disjoint ranges, independent
+   * - an unmap and a write that allocates in one pool and slice
+     - An extent released before the write executes can be allocated to it.
+       The write is not answered POOL_EMPTY while that release is pending.
+       Whether the released extent is taken first is free.
+   * - installs of different extents in one set
+     - may replace each other's words, responses unchanged, hit or miss free
+   * - configuration and requests in flight
+     - see `Configuration`_
+   * - a full scoreboard or waiting table
+     - Never reached by a request. The slice withholds credits, the host
+       stream stalls, and all requests are answered.
+   * - a request for a slice without credit
+     - stalls the requests behind it at the top, whatever their slice
+   * - a map read and a map write to one address
+     - never outstanding together, the read is issued after the write's B
+   * - the host holds off ``host_rsp_ready``
+     - responses wait, credits run out, the host stream stalls, none is lost
+   * - BIST started with requests or AXI transactions outstanding
+     - their outcomes are undefined until the next core reset, so BIST is
+       started only with both ports idle
+   * - a core or fabric reset in mid-traffic
+     - see `Resets`_
+
+Fill transactions
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transaction
+     - Channels
+     - ID
+     - Address
+   * - map read (fetch)
+     - AR, R
+     - ``{slice_id, entry}``
+     - map entry address (Taconite-TPE specification, section Backing map
+       entry)
+   * - map write
+     - AW, W, B
+     - ``{slice_id, entry}``
+     - as the map read
+   * - status record
+     - AW, W, B
+     - 0xFF
+     - ``{status_address[47:8], 8'h00}``
+
+The fill master keeps the AXI rules. A valid stays 1, with its payload
+unchanged, until it is taken. Each AW has exactly one W beat, the W beats
+follow the order of their AWs, and a W beat is never presented before its AW.
+No ID is used twice among the outstanding reads, nor twice among the
+outstanding writes, so R and B may return in any order and interleaved in any
+way. ``fill_rready`` and ``fill_bready`` may be 0 while the response FIFOs are
+full. An R or B whose ID matches no outstanding transaction is taken and
+discarded. The fill master never has a read outstanding to an address that has
+a write outstanding, and never two writes to one address.
+
+A read that returns an error answers the requests waiting on it with ERROR and
+installs nothing. A map write that returns an error is sent again with the
+entry's current state, until a write to that address returns OKAY. A status
+record write that returns an error is not repeated.
+
+Low-water status
+================
+
+The top keeps an 18-bit free count for each pool, set to 8 x 16,384 by a core
+reset and decremented by every ``free_alloc`` pulse and incremented by every
+``free_release`` pulse of any slice. A pool is below its threshold while its
+count is less than the threshold, so a threshold of 0 does not report.
+
+When any pool becomes below (its flag goes from 0 to 1, because of a count or
+a threshold change), the fill master writes one 16-byte record to the status
+address with ID 0xFF. At most one record write is outstanding. A rise seen
+while one is outstanding is written after its B. A record carries the values
+at the time it is issued.
+
+.. list-table:: Status record
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [17:0]
+     - free count, pool 0
+   * - [35:18]
+     - free count, pool 1
+   * - [53:36]
+     - free count, pool 2
+   * - [71:54]
+     - free count, pool 3
+   * - [75:72]
+     - below flags, pool ``p`` in bit ``72 + p``
+   * - [127:76]
+     - 0
+
+Resets
+======
+
+The meaning of each reset and its minimum length are given in Taconite-TPE
+specification, section Resets. This table gives what the ports show. A reset
+reaches the ports of its own clock domain within four cycles of that clock
+after its pin falls, and the ports of the other domain within four further
+cycles of the other clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Core reset alone
+     - Fabric reset alone
+   * - ``host_req_ready``
+     - 0 during the reset and until the fabric side has drained, then normal
+     - normal
+   * - ``host_rsp_valid``
+     - 0 during the reset, responses of earlier requests are not sent
+     - normal, ERROR for requests whose fetch was lost
+   * - ``fill_arvalid``, ``fill_awvalid``, ``fill_wvalid``
+     - handshakes already begun complete, nothing new until the core side is
+       out of reset and drained
+     - 0 during the reset
+   * - ``fill_rready``, ``fill_bready``
+     - 1 until all outstanding transactions have answered, the answers are
+       discarded
+     - 0 during the reset
+   * - TAP, ``tdo``
+     - not affected
+     - not affected
+
+A request offered in the first cycle after a core reset waits until
+``host_req_ready`` is 1. ``host_req_ready`` may rise before the slices' sweeps
+have ended, and requests taken then wait in the top for credits. After a
+fabric reset the fill port can issue its first transaction in the first cycle
+after the fabric side leaves reset. A map write lost to a fabric reset is sent
+again before any other transaction for its extent.
+
+After both resets have been held for the minimum length, and TMS has been high
+for five ``tck`` cycles, none of these outputs is unknown: ``host_req_ready``,
+``host_rsp_valid``, ``fill_awvalid``, ``fill_wvalid``, ``fill_bready``,
+``fill_arvalid``, ``fill_rready`` and ``tdo``, and at each slice
+``req_credit``, ``rsp_valid``, ``fetch_valid``, ``mapwr_valid``,
+``free_alloc``, ``free_release`` and ``bist_done``.
+
+Test access port
+================
+
+The TAP follows the IEEE 1149.1 state machine, with no TRST. It is reset only
+by holding ``tms`` at 1 for five ``tck`` cycles (Test-Logic-Reset), which
+loads IDCODE into the instruction register and clears BIST_CTRL. The core and
+fabric resets do not affect it. Data shifts in at ``tdi`` and out at ``tdo``
+with the least significant bit first. ``tdo`` is 0 outside Shift-IR and
+Shift-DR. Capture-IR loads 4'b0001.
+
+.. list-table:: Instructions
+   :header-rows: 1
+
+   * - IR
+     - Name
+     - DR length
+     - Access
+   * - 4'b0001
+     - IDCODE
+     - 32
+     - read, 32'h0A7E_C001
+   * - 4'b0100
+     - BIST_CTRL
+     - 5
+     - read and write
+   * - 4'b0101
+     - BIST_STATUS
+     - 81
+     - read
+   * - 4'b1111
+     - BYPASS
+     - 1
+     - captures 0
+   * - any other
+     - BYPASS
+     - 1
+     - captures 0
+
+.. list-table:: BIST_CTRL
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [4]
+     - start
+     - level sent to all slices, a run starts on its rising edge
+   * - [3:0]
+     - repeat
+     - reads per repeated-read step, 1 to 15, 0 counts as 1
+
+Capture-DR loads the register's value and Update-DR writes it. Only a rising
+edge of the start level, after its synchronizer in ``clk_core``, starts a run.
+A falling edge, Test-Logic-Reset and a core reset while start is 1 start
+nothing.
+
+.. list-table:: BIST_STATUS
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [80]
+     - all done, the AND of [79:72]
+   * - [79:72]
+     - done, slice ``s`` in bit ``72 + s``
+   * - [71:0]
+     - fail, memory ``m`` of slice ``s`` in bit ``9*s + m``
+
+Memory numbers are 0 to 3 for cache ways 0 to 3, 4 to 7 for the bitmaps of
+pools 0 to 3 and 8 for the directory. Capture-DR loads the current status and
+Update-DR does nothing. A slice's done bit is 0 while it runs and after a core
+reset, and 1 from the end of its run until the next start. Its fail bits read
+0 while its done bit reads 0. A set fail bit means that at least one read of
+that memory returned a wrong word.
+
+A BIST run is made in these steps.
+
+#. Let all responses return and all AXI transactions complete.
+#. Write BIST_CTRL with start 0 and the repeat count, so that the next write
+   makes a rising edge.
+#. Write BIST_CTRL with start 1 and the same repeat count.
+#. Read BIST_STATUS until bit 80 is 1. The length of a run is given in
+   Taconite-TPE specification, section Memory BIST.
+#. Read the fail bits from the same capture.
+#. Reset the engine with ``rst_core_n`` before functional use.
+
+Slice ports
+===========
+
+All slice ports are in ``clk_core`` and sit on the slice's spine edge. Each
+input except ``wake`` goes first to a register inside the slice, and each
+output comes from one. ``wake`` drives the enable of the slice's entry clock
+gate. The top overrides no slice parameter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk_core``
+     - in
+     - 1
+     - core clock, at the middle of the spine edge
+   * - ``rst_core``
+     - in
+     - 1
+     - synchronous reset, active high, from the station's pipeline register
+   * - ``slice_id``
+     - in
+     - 3
+     - slice number, tied by the top
+   * - ``wake``
+     - in
+     - 1
+     - an event arrives in the next cycle
+   * - ``req_valid``
+     - in
+     - 1
+     - a request, against a credit
+   * - ``req_data``
+     - in
+     - 94
+     - slice request
+   * - ``req_credit``
+     - out
+     - 1
+     - one pulse returns one credit
+   * - ``rsp_valid``
+     - out
+     - 1
+     - a response
+   * - ``rsp_data``
+     - out
+     - 64
+     - response, host response format
+   * - ``rsp_ready``
+     - in
+     - 1
+     - registered permission from the station
+   * - ``fetch_valid``
+     - out
+     - 1
+     - a map read request
+   * - ``fetch_data``
+     - out
+     - 45
+     - ``{entry[4:0], volume[7:0], vext[31:0]}``
+   * - ``fetch_ready``
+     - in
+     - 1
+     - registered permission from the station
+   * - ``mapwr_valid``
+     - out
+     - 1
+     - a map write request
+   * - ``mapwr_data``
+     - out
+     - 109
+     - ``{entry[4:0], volume[7:0], vext[31:0], map_entry[63:0]}``
+   * - ``mapwr_ready``
+     - in
+     - 1
+     - registered permission from the station
+   * - ``fill_rsp_valid``
+     - in
+     - 1
+     - a map read answer, always taken
+   * - ``fill_rsp_entry``
+     - in
+     - 5
+     - scoreboard entry of the answer
+   * - ``fill_rsp_error``
+     - in
+     - 1
+     - RRESP was not OKAY
+   * - ``fill_rsp_data``
+     - in
+     - 64
+     - backing map entry, from the lane of address bit 3
+   * - ``fill_ack_valid``
+     - in
+     - 1
+     - a map write answer (B), always taken
+   * - ``fill_ack_entry``
+     - in
+     - 5
+     - scoreboard entry of the answer
+   * - ``fill_ack_error``
+     - in
+     - 1
+     - BRESP was not OKAY
+   * - ``fill_abort``
+     - in
+     - 1
+     - one-cycle pulse after a fabric reset
+   * - ``free_alloc``
+     - out
+     - 4
+     - one pulse per allocation, bit per pool
+   * - ``free_release``
+     - out
+     - 4
+     - one pulse per release, bit per pool
+   * - ``bist_start``
+     - in
+     - 1
+     - start level from the top's BIST controller
+   * - ``bist_repeat``
+     - in
+     - 4
+     - reads per repeated-read step, 0 counts as 1
+   * - ``bist_done``
+     - out
+     - 1
+     - run complete
+   * - ``bist_fail``
+     - out
+     - 9
+     - fail per memory, numbered as in BIST_STATUS
+   * - ``test_mode``
+     - in
+     - 1
+     - as the top pin
+   * - ``scan_en``
+     - in
+     - 1
+     - test enable of all clock gates
+   * - ``scan_in``
+     - in
+     - 4
+     - chain inputs, unread in the RTL
+   * - ``scan_out``
+     - out
+     - 4
+     - chain outputs, 0 in the RTL
+
+.. list-table:: Slice request, ``req_data``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [93:92]
+     - opcode
+   * - [91:80]
+     - tag
+   * - [79:72]
+     - volume
+   * - [71:40]
+     - vext
+   * - [39:32]
+     - set, from the hash
+   * - [31:0]
+     - payload bits [31:0] of the host request
+
+Only configure packets of kinds 0 and 1 reach a slice. The slice answers each
+with one response of status CONFIGURED and the packet's tag, in the order of
+the packets, and the top sends the host its single response after the eighth.
+
+Slice handshakes
+================
+
+Cycles below are counted at the slice's pins.
+
+Credits
+   The station starts with no credit after a reset. It may put ``req_valid``
+   at 1 in a cycle only while it holds a credit, and each request uses one.
+   Each cycle in which ``req_credit`` is 1 returns one credit. The slice never
+   has more than 8 credits outstanding. It returns none while ``rst_core`` is
+   1, during the sweep after a reset or a BIST run, or during a run. After the
+   sweep it returns its first credits on consecutive cycles.
+
+Readies
+   ``rsp_valid`` may be 1 in cycle ``k`` only if ``rsp_ready`` was 1 in cycle
+   ``k - 2``, and each cycle in which it is 1 is a transfer. The station
+   therefore takes up to two transfers after ``rsp_ready`` falls.
+   ``fetch_valid`` with ``fetch_ready`` and ``mapwr_valid`` with
+   ``mapwr_ready`` follow the same rule.
+
+Wake
+   ``wake`` is 1 in the cycle before every cycle in which ``req_valid``,
+   ``fill_rsp_valid``, ``fill_ack_valid`` or ``fill_abort`` is 1, or
+   ``bist_start`` changes. It may be 1 in other cycles too. ``rst_core`` and
+   the readies need no wake, because the slice keeps its clock running for the
+   reset and while a transfer waits on a ready.
+
+Fill answers
+   ``fill_rsp_valid`` and ``fill_ack_valid`` are taken in each cycle in which
+   they are 1. Each answers one fetch or map write that the slice sent, by
+   entry number.
+
+Fill abort
+   ``fill_abort`` is 1 for one cycle after a fabric reset. ``fetch_ready`` and
+   ``mapwr_ready`` are 0 in that cycle and in the two cycles before it. All
+   fetches and map writes that the slice transferred before the pulse are
+   lost, and no answer for them arrives afterwards. The slice answers ERROR
+   to the requests waiting on a lost fetch and sends each lost map write again.
+
+Free pulses
+   Each cycle in which bit ``p`` of ``free_alloc`` or ``free_release`` is 1
+   counts as one allocation or one release in pool ``p``. The registers that
+   drive them are on the ungated clock, so a pulse lasts exactly one cycle.
+
+BIST
+   A run starts in the cycle after the slice sees a rising edge of
+   ``bist_start``. The slice's copy of the last level is loaded from
+   ``bist_start`` while ``rst_core`` is 1, so a level that is already 1 at the
+   end of a reset starts nothing. ``bist_repeat`` is taken at the start.
+   ``bist_done`` is 0 during a run and after a reset, and rises after the last
+   compare. ``bist_fail`` is valid while ``bist_done`` is 1.
+
+Reset
+   ``req_credit``, ``rsp_valid``, ``fetch_valid``, ``mapwr_valid``,
+   ``free_alloc``, ``free_release`` and ``bist_done`` are 0 from the third
+   cycle in which ``rst_core`` is 1 until the reset ends. After it,
+   ``req_credit`` stays 0 until the sweep has ended. Data outputs are
+   undefined while their valid is 0.
