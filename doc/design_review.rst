@@ -2,13 +2,21 @@
 Taconite-TPE design review
 ==========================
 
-The plan was reviewed twice before design work, each time by reviewers who had
-only the requirements and the plan and who reported only faults they could
-show with a concrete case. Rows R1 to R18 come from the first review and rows
-S1 to S6 from the second. All fixes are part of Taconite-TPE specification and
-Taconite-TPE interface. Bench runs are named by their
-``test=`` argument, the Murphi models by file, and the project's own checks
-by their purpose.
+The plan was reviewed twice before design work, from the requirements and the
+plan alone, and only faults that could be shown with a concrete case were kept.
+Rows R1 to R18 come from the first review and rows S1 to S6 from the second.
+Rows M1 to M3 come from the protocol models (Taconite-TPE models, sections
+Results and Decisions), and rows D1 to D5 from checking the RTL against
+Taconite-TPE specification and Taconite-TPE interface. Bench runs are named by
+their ``test=`` argument (Taconite-TPE specification, section Verification),
+the Murphi models by file with the names of their counterexample cases in
+``tests/cases/model_counterexamples.txt``, and the project's own checks by
+their purpose. Every bench run fails if a read is issued to an address with a
+write outstanding, and in a four-state simulator if a control output is
+unknown after reset.
+
+Closed
+======
 
 .. list-table::
    :header-rows: 1
@@ -26,25 +34,29 @@ by their purpose.
      - serious
      - Waiting requests are replayed in arrival order against the entry's
        running state, and only the final state is installed and written.
-     - ``model/tpe_protocol.m``, ``same_extent`` (W-U-W, W-R)
+     - ``model/tpe_protocol.m`` (``replay_order``), ``same_extent`` (W-U-W,
+       W-R, four first writes)
    * - R2
      - A write one cycle behind an unmap of the same extent reads the way
        before the invalidate lands and is told the freed P. Two unmaps back
        to back free P twice.
      - serious
-     - A lookup whose set and tag match an install or unmap between edges 5
-       and 7 is held until that write lands.
-     - ``model/tpe_pipeline.m``, ``same_extent`` (U-W, U-U, install-read)
+     - A change on a hit takes a scoreboard entry at edge 7. A later lookup
+       of the extent finds it by the scoreboard search, or by a bypass when
+       the entry was created one cycle earlier. A lookup is held at edge 4
+       in every cycle in which an install writes the ways (M1).
+     - ``model/tpe_pipeline.m``, ``same_extent`` (U-W, U-U, a second access
+       at each distance from 0 to 31 cycles)
    * - R3
      - A write installs E and retires. A lookup that read the ways earlier
        misses, fetches, and its read overtakes the map write, so E is
        allocated again.
      - serious
      - Every mapping change owns an entry until its B returns and every
-       earlier lookup has passed. The fill master holds a read to an address
-       with a write outstanding.
-     - ``model/tpe_protocol.m``, ``fill_errors`` (reads returned ahead of
-       writes)
+       lookup that read the ways before its install has passed edge 7 (M2).
+     - ``model/tpe_protocol.m``, ``model/tpe_pipeline.m``
+       (``drain_before_retire``), every bench run, ``fill_errors`` and
+       ``same_extent`` (responses returned out of order)
    * - R4
      - With one free bit per word, read-ahead and write-back share the
        bitmap port, so a pool allocates every other cycle, and a free into
@@ -53,48 +65,51 @@ by their purpose.
      - Emptied words are not written back. Frees merge into the word
        registers, a free into a full word writes one-hot, others are queued
        read-modify-writes.
-     - ``pool_empty`` (one free bit per word, then back-to-back allocation)
+     - ``pool_empty`` (pool run dry, releases among allocations). The rate of
+       one allocation per cycle is not measured yet.
    * - R5
      - The slice entry gate opens only on wake, so a reset, the sweep and a
        BIST run never clock the slice, which wakes later in its power-up
        state.
      - serious
-     - The entry gate also opens for the reset pipeline, the sweep and BIST.
-     - ``resets`` (random start), ``bist`` (ports idle), four-state reset
-       simulation
+     - The entry gate also opens for the reset pipeline, the sweep, BIST and
+       a change of the start level.
+     - every bench run in a four-state simulator, ``bist`` (ports idle). A
+       random start state is not covered yet.
    * - R6
      - A fabric reset alone zeroes one side of a fill FIFO, so old requests
        replay and stale answers complete entries. A core reset alone lets
        late R beats meet reused IDs.
      - serious
-     - Either reset clears both sides of every FIFO. A core reset holds the
-       host port until the fabric side has drained. A fabric reset answers
-       requests waiting on lost fetches with ERROR.
-     - ``resets`` (each reset alone, both at minimum length, each cycle of a
-       crossing transfer)
+     - Either reset freezes both sides and then resets every FIFO. A core
+       reset holds the host port until the fabric side has drained. A fabric
+       reset answers requests waiting on lost fetches with ERROR.
+     - ``resets`` (each reset alone in mid-traffic, both at minimum length
+       at 40 offsets behind a write)
    * - R7
      - A core reset clears the core's copy of the BIST start, sees an edge
        and starts BIST over live traffic.
      - serious
      - The last-value register loads from the synchronizer during reset,
-       Test-Logic-Reset clears BIST_CTRL, credits stay at zero during BIST.
-     - ``bist`` (core reset after a completed run), four-state reset
-       simulation
+       Test-Logic-Reset clears BIST_CTRL, and no credit is granted during a
+       run or a sweep (D4).
+     - ``bist`` (core reset with the start level high, then traffic)
    * - R8
      - With ready registered on both sides, up to five misses arrive after
        the last entry is taken, and nothing bounds the requests waiting on
        one extent.
      - serious
-     - Credits, a waiting table of stated depth, and room kept back for
-       every request in flight.
-     - ``scoreboard_full``
+     - Credits, a waiting table of stated depth, and an entry and a slot
+       kept back for every request in flight.
+     - ``scoreboard_full`` (40 requests to one extent, a miss burst in one
+       slice, hits beside waiting misses)
    * - R9
      - The entry gate's enable came from a register on the early branch, 250
        to 345 ps ahead of the balanced flops, which breaks the skew limit.
      - serious
      - ``wake`` comes from a balanced station register and the enable is
        timed as a gating check.
-     - clock insertion and skew check, flat timing
+     - clock insertion and skew check. Flat timing is not covered yet.
    * - R10
      - With SRAM clocks gated, Liberty gives about 15 mW for all macros at
        full load against 138 mW from the estimates, so the IR run is too
@@ -106,15 +121,16 @@ by their purpose.
      - Keeping the slice clocked while misses wait gives 61 to 85% of
        full-load power at quarter load against 40%.
      - serious
-     - The entry gate opens only for events, and waiting requests sit in
-       gated flops.
-     - idle and quarter power ratio check on ``idle`` and ``quarter``
+     - The entry gate opens only for events and for work the slice holds.
+       Entries that wait only on the fabric do not hold it open.
+     - not covered yet (``idle`` and ``quarter`` give the activity, the
+       ratio check is not written)
    * - R12
      - Fetches and map writes shared one spine stream, so a first write took
        two slots and the full-miss rate was 500 per 1,000 cycles.
      - serious
      - Separate streams and FIFOs. The specification states the full-miss
-       bound of 667 per 1,000 core cycles.
+       bound set by the fill port.
      - ``workload`` (prints its accepted rate)
    * - R13
      - A core reset frees every extent while the backing map keeps its
@@ -133,19 +149,21 @@ by their purpose.
      - A configure packet reaches eight slices and could be answered eight
        times.
      - minor
-     - The top answers once, after all eight have taken it.
+     - The slices answer nothing. The top answers once, when the packet has
+       been sent to all eight.
      - ``config``
    * - R16
      - A free pulse that is high when the entry gate closes is counted in
        each cycle.
      - minor
-     - The pulse registers are on the ungated clock.
-     - ``pool_empty`` (free counts in the status records)
+     - The pulse registers are clocked by ``clk_core`` and masked by the
+       entry gate's enable.
+     - ``config`` and ``pool_empty`` (free counts in the status records)
    * - R17
      - The trunk's east leg was planned on M7, which is vertical in this kit.
      - minor
      - The east leg runs on M6.
-     - floorplan check (routing layers), clock insertion and skew check
+     - floorplan check, clock insertion and skew check
    * - R18
      - The IR share of 1.6% top and 0.8% slice leaves the top short, since a
        rail's bumps are 70.7 um apart and the top's drop is near 1.6%.
@@ -158,37 +176,40 @@ by their purpose.
        queued operation then writes back the old word with bit 5 free. Bit 5
        is allocated twice.
      - serious
-     - A queued free is classified when it runs: merged into the active or
-       read-ahead word, one-hot into a full word. A word cannot be selected
-       between the read and the write of its read-modify-write.
-     - ``pool_empty`` (releases into words being read ahead)
+     - A queued free is classified when it runs: merged into a held word,
+       one-hot into a full word. A word leaves the summary between the read
+       and the write of its read-modify-write.
+     - ``model/tpe_pipeline.m`` (``queued_free_classified_late``),
+       ``pool_empty`` (releases among allocations)
    * - S2
      - An unmap arrives while the allocation's map write waits for B. The
        entry retires on that B, the backing map keeps E mapped to P, and P
        is later given to another extent.
      - serious
-     - A late change updates the entry's state and sets a dirty flag. On B a
-       dirty entry writes its state again, and the entry retires only on a B
-       with no newer change.
-     - ``model/tpe_protocol.m``, ``same_extent`` (unmap while the map write
-       waits for B)
+     - A late change is installed at once and asks for another map write,
+       which is sent after the B. The entry retires only on a B with no newer
+       change.
+     - ``model/tpe_protocol.m`` (``late_unmap_rewrite``), ``same_extent``
+       (unmap while the map write waits for B, backing map checked)
    * - S3
      - A fabric reset drops a map write whose allocation the host has been
        told. After eviction the extent reads as unmapped and P leaks.
      - serious
-     - Each entry keeps its final state until B. After a fabric reset every
-       unacknowledged map write is sent again before anything else for its
-       extent.
-     - ``resets`` (fabric reset with map writes outstanding, then eviction
-       and a read)
+     - Each entry keeps its final state until B. After ``fill_abort`` every
+       unacknowledged map write is sent again, and the entry stays live
+       until its B.
+     - ``model/tpe_protocol.m`` (``fabric_reset_reissue``), ``resets``
+       (fabric reset with map writes outstanding, then eviction and a read)
    * - S4
      - After a core reset and a fresh pool base, an unmap of an extent from
        the old range releases the bitmap bit that now stands for a live
        extent.
      - serious
      - An unmap releases only an extent inside this slice's range of a
-       currently configured pool. Otherwise it only clears the mapping.
-     - ``config`` (unmap of an old extent after a fresh pool base)
+       pool's current base. Otherwise it only clears the mapping.
+     - ``model/tpe_protocol.m`` (``unmap_outside_pool``), ``config`` (unmap
+       of old extents after a core reset), ``same_extent`` (mappings outside
+       the pools)
    * - S5
      - A TAP reset after a completed BIST run flips the start toggle, and the
        core starts BIST over live traffic.
@@ -196,13 +217,100 @@ by their purpose.
      - The start is a level in BIST_CTRL, and only its synchronized rising
        edge starts a run. The last-value register still loads during core
        reset.
-     - ``bist`` (TAP reset after a run and after a core reset),
-       four-state reset simulation
+     - ``bist`` (Test-Logic-Reset with the start level high, then traffic)
    * - S6
      - An ungated tree of up to 20% of full-load power meets the plan but
        alone exceeds the idle limit of 15%.
      - serious
      - Idle standard-cell power of both levels (ungated tree, ungated flops,
        leakage) is budgeted below 15%, with about 10% for the ungated tree.
-     - idle and quarter power ratio check, first on the first slice clock
-       tree
+     - not covered yet (the ratio check is not written)
+   * - M1
+     - The pipeline model passes without the stall of a lookup whose set and
+       tag match a change in edges 5 to 7, because the change's entry stays
+       live until every lookup that read the ways before its install has
+       passed edge 7.
+     - none
+     - The stall is not built (R2). The model was run without it only at
+       its own small size.
+     - ``model/tpe_pipeline.m`` without the stall, ``same_extent``
+   * - M2
+     - The fill master's hold of a read behind a write to the same address
+       never engages, because the scoreboard never sends such a read.
+     - none
+     - The hold is not built. The scoreboard rule of R3 alone keeps the
+       read back.
+     - ``model/tpe_protocol.m`` (asserts that the hold is never needed),
+       every bench run
+
+Open
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Intended rule, and what is built
+     - Covered by
+   * - M3
+     - Pools whose base was never set all start at 0, so an extent mapped
+       before a core reset can lie in a pool's range with its bit already
+       free. Its unmap pulses ``free_release``, and that pool's count rises
+       above the number of free extents (131,073 after one such unmap).
+     - minor, open
+     - The release of a bit that is already free is dropped without a
+       pulse. The scoreboard releases every in-range extent
+       (``tpe_scoreboard.sv`` lines 401 to 406), and the allocator cannot
+       tell that the bit was free.
+     - not covered yet
+   * - D1
+     - Hits that all go to one slice. A credit is granted only while the
+       free entries outnumber the outstanding credits and the lookups in
+       edges 5 and 6. One lookup per cycle needs six credits outstanding
+       (the credit loop) and two lookups in flight, so 6 + 2 + 1 = 9 free
+       entries, and the slice has 8.
+     - serious, open
+     - Each slice takes one lookup per cycle. The slice takes fewer
+       (``tpe_slice.sv`` lines 236 to 241, ``tpe_scoreboard.sv`` lines 211
+       and 212). With 16 entries the reservation would not limit the loop.
+     - not covered yet (``hit_throughput`` spreads its hits over all eight
+       slices)
+   * - D2
+     - A pool falls below its threshold, and a fabric reset arrives before
+       the status record is written or answered.
+     - minor, open
+     - After a fabric reset a pool that is below its threshold causes one
+       record. The request is cleared by the reset (``tpe_fill_master.sv``
+       lines 638 to 644) and is raised again only by a new crossing
+       (``tpe_free_counts.sv`` line 158), so the record is lost.
+     - not covered yet
+   * - D3
+     - The fabric returns an R or B whose ID has no transaction outstanding.
+     - minor, open
+     - Such an answer is taken and discarded. The slice ignores it, but the
+       fill master's outstanding count still falls (``tpe_fill_master.sv``
+       lines 628 to 635), so the drain after a later core reset can end
+       early or never.
+     - not covered yet
+   * - D4
+     - BIST is started while the top holds credits, or a start edge arrives
+       during a sweep.
+     - minor, open
+     - No request enters a slice during a run. Credits held when a run
+       starts stay valid, and one credit can be granted in the cycle between
+       a sweep and a waiting run (``tpe_slice.sv`` lines 237 to 241,
+       ``tpe_slice_bist.sv`` line 140). Such requests wait through the run
+       and are answered ERROR after its sweep.
+     - not covered yet
+   * - D5
+     - BIST_STATUS is captured in the first ``tck`` cycle in which a slice's
+       synchronized done bit is 1.
+     - minor, open
+     - A fail bit is valid whenever its done bit reads 1. The fail bits are
+       loaded at the end of that cycle (``tpe_bist_control.sv`` lines 72 to
+       83), so this capture shows the previous run's fail bits, or unknown
+       bits after power-up.
+     - not covered yet

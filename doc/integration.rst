@@ -3,8 +3,10 @@ Taconite-TPE integration notes
 ==============================
 
 Taconite-TPE is delivered as one hard block, ``tpe_top``, of about 362 by 470
-um in ASAP7. It contains eight copies of the hardened partition ``tpe_slice``
-in two columns of four either side of a central spine. The block takes its
+um in ASAP7, an outline that is derived again from each synthesis. It contains
+eight copies of the hardened partition ``tpe_slice`` in two columns of four
+either side of a central spine, slice ``2r`` in the west column and slice
+``2r + 1`` in the east column of row ``r``. The block takes its
 supply from bumps over its whole outline, its core clock at the SW corner, its
 host port on the west edge and its fill port on the north edge. Port behaviour
 is given in Taconite-TPE interface.
@@ -42,7 +44,7 @@ repository's hand-off target.
 
 The SRAM macros (``fakeram_256x64``, ``fakeram7_256x32``) have a single
 typical timing view. They are timed with 10% OCV, and all figures that rest on
-their models is an estimate.
+their models are estimates.
 
 The slice abstract has the outline derived in Taconite-TPE specification,
 section Floorplan. It obstructs M1 to M6. All of its signal pins and its clock
@@ -136,17 +138,21 @@ The chip may reset either domain alone.
 The AXI slave behind the fill port must be reset with ``rst_fabric_n``. A
 fabric reset abandons all outstanding transactions and sends the map writes
 again, so a write that survived the reset in the fabric could otherwise land
-after its newer copy. An answer to a transaction that the block no longer has
-outstanding is taken and discarded. A core reset alone waits for the fabric to
-answer all outstanding transactions before the host port reopens, so a fabric
-that cannot answer must be reset too.
+after its newer copy. Apart from that reset, the fabric must answer every
+transaction exactly once and answer each map write with OKAY eventually, as
+Taconite-TPE interface, section Fill transactions, requires. A core reset
+alone waits for the fabric to answer all outstanding transactions before the
+host port reopens, so a fabric that cannot answer must be reset too.
 
 After a core reset the block holds no configuration. Before the first read,
 write or unmap, the system must write the fill region (configure kind 3), the
 pool bases (kind 0), the directory entries of the volumes in use (kind 1) and,
-if wanted, the low-water thresholds (kind 2). The backing map keeps its
-contents over a core reset, while all extents in the block are free again, so
-the system must either give the pools fresh bases or clear the backing map.
+if wanted, the low-water thresholds (kind 2). Every pool in use needs its own
+base, because all bases are 0 after the reset and pools whose ranges overlap
+can give out one extent twice. The backing map keeps its contents over a core
+reset, while all extents in the block are free again and map writes still held
+in the block are lost, so the system must either give the pools fresh bases or
+clear the backing map.
 
 The TAP has no reset pin. At power-up the chip must hold ``tms`` at 1 for at
 least five ``tck`` cycles, or tie ``tms`` to 1 with ``tck`` running, to bring

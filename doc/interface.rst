@@ -174,7 +174,8 @@ single beats.
    * - ``fill_rlast``
      - in
      - 1
-     - ignored
+     - must be 1, because the drain after a core reset counts only R beats
+       with RLAST 1
 
 Clocks, resets and test
 -----------------------
@@ -318,22 +319,30 @@ unmapped or mapped to a physical extent.
 A request uses the directory entry (valid, read_only, pool) that is in force
 when it is looked up. A new extent ``Q`` is the extent of a free bitmap bit of
 the volume's pool in the slice that owns the extent (Taconite-TPE
-specification, section Mapping and hash). Which free bit is taken is not
-specified, except that after a reset or a BIST sweep, and until the first
-release into that pool and slice, the bits are taken in ascending order from
-bit 0 of word 0. An extent ``P`` is released only when it lies in this slice's
-range of a configured pool, as Taconite-TPE specification, section Release,
-defines. A release increments that pool's free count and an allocation
-decrements it.
+specification, section Mapping and hash). Within a pool and slice, the bits
+that have not been allocated since the last reset or BIST sweep are taken in
+ascending order from bit 0 of word 0, and a released bit may be taken at any
+time. Extent 0 is a legal allocation (base 0, slice 0, bit 0), so an UNMAPPED
+response with pext 0 does not show whether extent 0 was released. An extent
+``P`` is released only when it lies in this slice's range of a pool's current
+base, as Taconite-TPE specification, section Release, defines. A release
+increments that pool's free count and an allocation decrements it. The
+release of a bit that is already free is meant to change nothing and pulse
+nothing. As built it still increments the count (Taconite-TPE design review,
+row M3).
 
 Configuration
 =============
 
 A configure packet is answered exactly once, with CONFIGURED and its tag, by
-the top. Kinds 0 and 1 go to all eight slices and are answered after all of
-them have applied them. Kinds 2 and 3 stay in the top and are answered after
-the top has applied them. Requests behind a configure packet may be taken
-before its response is sent, and the host need not wait for it.
+the top. The slices answer nothing. A packet of kind 0 or 1 waits at the top
+until every slice holds a credit, and is then sent to all eight slices and
+answered. Each slice holds it in its input register until its scoreboard is
+empty, so every earlier request to that slice has been answered and every map
+write acknowledged. This can hold the slice's stream for one fill round trip.
+Kinds 2 and 3 stay in the top and are answered when they are decoded. The
+host need not wait for the response, which may arrive before the responses
+of earlier requests.
 
 .. list-table::
    :header-rows: 1
@@ -343,13 +352,12 @@ before its response is sent, and the host need not wait for it.
      - Requests ahead of it
      - Requests behind it
    * - 0, pool base
-     - in each slice, once every earlier request to that slice has executed,
-       waiting requests included
+     - in each slice, once its scoreboard is empty
      - use the old base
      - use the new base
    * - 1, directory
-     - in each slice, in request order at lookup
-     - use the old entry, also while waiting on a fetch
+     - in each slice, once its scoreboard is empty
+     - use the old entry
      - use the new entry
    * - 2, low-water
      - at the top when decoded
@@ -361,11 +369,15 @@ before its response is sent, and the host need not wait for it.
      - AXI transactions issued after it use the new region
 
 A pool base change moves only the range that the slice's bitmap stands for. It
-keeps the bitmap and the free count, so extents allocated before the change
-are not freed. A new threshold takes effect at once, and a pool whose free
-count is then below it causes a status record as in `Low-water status`_. The
-system sets the fill region while no read, write or unmap is outstanding, for
-example after a core reset and before the first request. After a core reset
+keeps the bitmap and the free count, so extents allocated before the change are
+not freed. The ranges of the pools in use (Taconite-TPE specification, section
+Mapping and hash) must not overlap. Where they do, two slices can give out the
+same extent, and a release goes to the lowest-numbered pool whose range holds
+the extent. After a core reset all bases are 0, so each pool in use must first
+be given its own base. A new threshold takes effect at once, and a pool whose
+free count is then below it causes a status record as in `Low-water status`_.
+The system sets the fill region while no read, write or unmap is outstanding,
+for example after a core reset and before the first request. After a core reset
 all configuration is at its reset value (Taconite-TPE specification, section
 Resets).
 
@@ -399,7 +411,8 @@ Requests that meet
      - UNMAPPED Q, and the backing map ends unmapped (a second map write
        follows B)
    * - allocations in one pool and slice
-     - distinct extents, at most one per cycle, which free extent is free
+     - distinct extents, at most one per cycle, in the order given in
+       `Request outcomes`_
    * - allocations in one pool, different slices
      - disjoint ranges, independent
    * - an unmap and a write that allocates in one pool and slice
@@ -416,7 +429,8 @@ Requests that meet
    * - a request for a slice without credit
      - stalls the requests behind it at the top, whatever their slice
    * - a map read and a map write to one address
-     - never outstanding together, the read is issued after the write's B
+     - never outstanding together, because no fetch is made while an entry
+       for the extent is live
    * - the host holds off ``host_rsp_ready``
      - responses wait, credits run out, the host stream stalls, none is lost
    * - BIST started with requests or AXI transactions outstanding
@@ -455,13 +469,18 @@ follow the order of their AWs, and a W beat is never presented before its AW.
 No ID is used twice among the outstanding reads, nor twice among the
 outstanding writes, so R and B may return in any order and interleaved in any
 way. ``fill_rready`` and ``fill_bready`` may be 0 while the response FIFOs are
-full. An R or B whose ID matches no outstanding transaction is taken and
-discarded. The fill master never has a read outstanding to an address that has
-a write outstanding, and never two writes to one address.
+full. The fabric must answer each transaction exactly once. An R or B whose ID
+matches no outstanding transaction is meant to be taken and discarded. As
+built it is discarded in the slice but lowers the count that the drain after
+a core reset waits on (Taconite-TPE design review, row D3). The fill master
+never has a read outstanding to an address that has a write outstanding, and
+never two writes to one address.
 
 A read that returns an error answers the requests waiting on it with ERROR and
 installs nothing. A map write that returns an error is sent again with the
-entry's current state, until a write to that address returns OKAY. A status
+entry's current state, until a write to that address returns OKAY. The entry
+stays live meanwhile, and a configure packet of kind 0 or 1 behind it waits,
+so the fabric must answer each map write with OKAY eventually. A status
 record write that returns an error is not repeated.
 
 Low-water status
@@ -531,10 +550,10 @@ cycles of the other clock.
 
 A request offered in the first cycle after a core reset waits until
 ``host_req_ready`` is 1. ``host_req_ready`` may rise before the slices' sweeps
-have ended, and requests taken then wait in the top for credits. After a
-fabric reset the fill port can issue its first transaction in the first cycle
-after the fabric side leaves reset. A map write lost to a fabric reset is sent
-again before any other transaction for its extent.
+have ended, and requests taken then wait in the top for credits. After a fabric
+reset the fill port issues nothing until its FIFO pointers have been reset,
+four ``clk_fabric`` cycles after the synchronized reset ends. A map write lost
+to a fabric reset is sent again before any other transaction for its extent.
 
 After both resets have been held for the minimum length, and TMS has been high
 for five ``tck`` cycles, none of these outputs is unknown: ``host_req_ready``,
@@ -614,9 +633,11 @@ nothing.
 Memory numbers are 0 to 3 for cache ways 0 to 3, 4 to 7 for the bitmaps of
 pools 0 to 3 and 8 for the directory. Capture-DR loads the current status and
 Update-DR does nothing. A slice's done bit is 0 while it runs and after a core
-reset, and 1 from the end of its run until the next start. Its fail bits read
-0 while its done bit reads 0. A set fail bit means that at least one read of
-that memory returned a wrong word.
+reset, and 1 from the end of the sweep that follows its run until the next
+start. Its fail bits read
+0 while its done bit reads 0 and are valid while it reads 1, except in the
+first ``tck`` cycle (Taconite-TPE design review, row D5). A set fail bit means
+that at least one read of that memory returned a wrong word.
 
 A BIST run is made in these steps.
 
@@ -635,7 +656,8 @@ Slice ports
 All slice ports are in ``clk_core`` and sit on the slice's spine edge. Each
 input except ``wake`` goes first to a register inside the slice, and each
 output comes from one. ``wake`` drives the enable of the slice's entry clock
-gate. The top overrides no slice parameter.
+gate, which ``rst_core`` and a change of ``bist_start`` also open. The top
+overrides no slice parameter.
 
 .. list-table::
    :header-rows: 1
@@ -659,7 +681,7 @@ gate. The top overrides no slice parameter.
    * - ``wake``
      - in
      - 1
-     - an event arrives in the next cycle
+     - an event is on the slice inputs in this cycle
    * - ``req_valid``
      - in
      - 1
@@ -799,9 +821,9 @@ gate. The top overrides no slice parameter.
    * - [31:0]
      - payload bits [31:0] of the host request
 
-Only configure packets of kinds 0 and 1 reach a slice. The slice answers each
-with one response of status CONFIGURED and the packet's tag, in the order of
-the packets, and the top sends the host its single response after the eighth.
+Only configure packets of kinds 0 and 1 reach a slice, each against a credit
+like a request. The slice sends no response for them and applies them as
+`Configuration`_ describes.
 
 Slice handshakes
 ================
@@ -809,12 +831,13 @@ Slice handshakes
 Cycles below are counted at the slice's pins.
 
 Credits
-   The station starts with no credit after a reset. It may put ``req_valid``
-   at 1 in a cycle only while it holds a credit, and each request uses one.
-   Each cycle in which ``req_credit`` is 1 returns one credit. The slice never
-   has more than 8 credits outstanding. It returns none while ``rst_core`` is
-   1, during the sweep after a reset or a BIST run, or during a run. After the
-   sweep it returns its first credits on consecutive cycles.
+   The top starts with no credit after a reset. It may put ``req_valid`` at
+   1 in a cycle only while it holds a credit, and each request uses one. Each
+   cycle in which ``req_credit`` is 1 returns one credit. The slice never has
+   more than 8 credits outstanding. It grants none while ``rst_core`` is 1,
+   during the sweep after a reset or a BIST run, or during a run, but credits
+   granted earlier stay valid (Taconite-TPE design review, row D4). After the
+   sweep it grants its first credits on consecutive cycles.
 
 Readies
    ``rsp_valid`` may be 1 in cycle ``k`` only if ``rsp_ready`` was 1 in cycle
@@ -824,11 +847,13 @@ Readies
    ``mapwr_ready`` follow the same rule.
 
 Wake
-   ``wake`` is 1 in the cycle before every cycle in which ``req_valid``,
-   ``fill_rsp_valid``, ``fill_ack_valid`` or ``fill_abort`` is 1, or
-   ``bist_start`` changes. It may be 1 in other cycles too. ``rst_core`` and
-   the readies need no wake, because the slice keeps its clock running for the
-   reset and while a transfer waits on a ready.
+   ``wake`` is 1 in every cycle in which ``req_valid``, ``fill_rsp_valid``,
+   ``fill_ack_valid`` or ``fill_abort`` is 1, so that the edge that ends the
+   cycle takes the event into the slice's input register. It may be 1 in
+   other cycles too. ``rst_core``, ``bist_start`` and the readies need no
+   wake, because the slice opens its gate for the reset and for a change of
+   the start level itself, and keeps it open while a transfer waits on a
+   ready.
 
 Fill answers
    ``fill_rsp_valid`` and ``fill_ack_valid`` are taken in each cycle in which
@@ -836,24 +861,30 @@ Fill answers
    entry number.
 
 Fill abort
-   ``fill_abort`` is 1 for one cycle after a fabric reset. ``fetch_ready`` and
-   ``mapwr_ready`` are 0 in that cycle and in the two cycles before it. All
-   fetches and map writes that the slice transferred before the pulse are
-   lost, and no answer for them arrives afterwards. The slice answers ERROR
-   to the requests waiting on a lost fetch and sends each lost map write again.
+   ``fill_abort`` is 1 for one cycle after a fabric reset. Every fetch and
+   map write that the slice put on its ports before the cycle in which it
+   samples the pulse is lost, and no answer for it arrives afterwards. The
+   slice sends nothing on ``fetch_*`` and ``mapwr_*`` in that cycle. The
+   station holds ``fetch_ready`` and ``mapwr_ready`` at 0 while it empties
+   its fetch and map-write buffers, which begins before the pulse. The slice
+   answers ERROR to the requests waiting on a lost fetch and sends each lost
+   map write again.
 
 Free pulses
    Each cycle in which bit ``p`` of ``free_alloc`` or ``free_release`` is 1
    counts as one allocation or one release in pool ``p``. The registers that
-   drive them are on the ungated clock, so a pulse lasts exactly one cycle.
+   drive them are clocked by the ungated ``clk_core`` and masked by the entry
+   gate's enable, so a pulse lasts one cycle.
 
 BIST
-   A run starts in the cycle after the slice sees a rising edge of
-   ``bist_start``. The slice's copy of the last level is loaded from
-   ``bist_start`` while ``rst_core`` is 1, so a level that is already 1 at the
-   end of a reset starts nothing. ``bist_repeat`` is taken at the start.
-   ``bist_done`` is 0 during a run and after a reset, and rises after the last
-   compare. ``bist_fail`` is valid while ``bist_done`` is 1.
+   A rising edge of ``bist_start`` starts a run. An edge that arrives during
+   a sweep or a run is kept, and its run starts when that sweep ends. The
+   slice's copy of the last level is loaded from ``bist_start`` while
+   ``rst_core`` is 1, so a level that is already 1 at the end of a reset
+   starts nothing. ``bist_repeat`` is taken when the run starts. ``bist_done``
+   is 0 during a run and after a reset, and rises when the sweep that follows
+   the run ends, with the slice back in service. ``bist_fail`` is valid while
+   ``bist_done`` is 1. Releases that arrive during a run are dropped.
 
 Reset
    ``req_credit``, ``rsp_valid``, ``fetch_valid``, ``mapwr_valid``,

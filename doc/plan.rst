@@ -54,14 +54,16 @@ and the BIST engine (``tpe_slice_bist``). SRAMs, clock gates and synchronizers
 are instantiated only through the wrappers ``tpe_sram_256x64``,
 ``tpe_sram_256x32``, ``tpe_clock_gate`` and ``tpe_sync``.
 
-The slice is sized by ``SCOREBOARD_DEPTH`` in ``tpe_pkg`` (16 entries). Trial
-synthesis may move it between 8 and 31 (the ID rule in `Fill master`_ excludes
-32). The top instantiates the slices without parameter overrides, and each
-copy reads its number from its ``slice_id`` pins.
+The slice is sized by ``SCOREBOARD_DEPTH`` in ``tpe_pkg``, which is 8. Trial
+synthesis at 8, 16 and 24 entries gave 26,996, 30,591 and 34,328 cells, and 8
+is nearest the estimate (run record Scoreboard depth trial). The ID rule in
+`Fill master`_ allows at most 31. The top instantiates the slices without
+parameter overrides, and each copy reads its number from its ``slice_id``
+pins.
 
-Slices 0 to 3 form the west column and slices 4 to 7 the east column, each
-column numbered from the south. The station of row ``r`` serves slices ``r``
-and ``r + 4``.
+The slices stand in four rows, numbered from the south. The station of row
+``r`` serves slice ``2r`` in the west column and slice ``2r + 1`` in the east
+column.
 
 Formats
 =======
@@ -291,10 +293,10 @@ following edges of ``clk_core``.
      - Register
      - Level and place
    * - 1
-     - ingress register
+     - ingress register, with slice and set hashed from the pins
      - top, west edge
    * - 2
-     - hash and configuration decode
+     - configuration decode and credit check (``tpe_hash``)
      - top, centre of the spine
    * - 3
      - station output
@@ -329,40 +331,44 @@ transfers at edge 11. The latency is 11 - 1 = 10 cycles against the
 specification's limit of 11, a margin of one cycle. No stage may be added to
 this path without taking that margin.
 
-The top passes requests in order, one per cycle. A request whose slice holds
-no credit stalls the requests behind it, whatever their slice. A slice starts
-one lookup per cycle. An install writes one word of one way, which takes that
-way's single port for one cycle. A lookup whose set and tag match an older
-write or unmap still between edges 5 and 7, or an install that has not yet
-landed, is held at edge 4 until the way holds the final word, so it does not
-read a stale word. Lookups of other tags are not held.
+The hash takes five XOR levels, so it sits ahead of the ingress register and
+out of the credit loop at the centre. The top passes requests in order, one per
+cycle. A request whose slice holds no credit stalls the requests behind it,
+whatever their slice. A slice starts at most one lookup per cycle. An install
+is written from a scoreboard register into one word of one way, and it takes
+the ways' port for that cycle, so the lookup at edge 4 waits in any cycle in
+which an install writes. Installs never pass through edges 5 to 7. A lookup
+behind an unmap or an allocating write of its extent that is still in edges 5
+to 7 finds that request's scoreboard entry, and does not act on the stale word
+it read (`Scoreboard`_).
 
 The bench reports the hit figures as ``FIGURE hit_latency_cycles N`` (the
 largest uncontended hit latency, from ``test=hit_latency`` only) and ``FIGURE
 accepted_per_kcycle N`` (requests accepted per 1,000 cycles of sustained
-offered load after warm-up, from ``test=hit_throughput``). The specification's
-targets are at most 11 and at least 1,000.
+offered load after warm-up, from ``test=hit_throughput``, whose hits spread
+over all slices). The target for the latter is at least 1,000. The RTL gives
+the latency derived above and 1,000.
 
 Flow control
 ============
 
-The station sends requests to its slice against credits. The slice returns one
-``req_credit`` pulse for each input slot that it frees, and has at most 8
-credits outstanding. The loop from a freed slot to the next request in that
-slot takes four edges: the slice registers the credit pulse, the station
-registers it, the station registers the request in its output register, and
-the slice's input register takes it. Four credits therefore sustain one
-request per cycle. The other four cover the cycles in which the slice holds a
-lookup at edge 4, so that one request per cycle continues after such a stall
-without a bubble.
+The top sends requests to a slice against credits, which it counts in
+``tpe_hash``. The slice returns one ``req_credit`` pulse for each credit that
+it grants, within the limit given in Taconite-TPE interface, section Slice
+handshakes. Its input register and a 7-entry buffer behind it hold every
+request for which a credit is outstanding. From a grant to the lookup that uses
+it takes six edges: the slice's credit register, the station, the credit
+count at the centre, the hash output register, the station output register
+and the slice's input register.
 
 A credit also reserves room in the scoreboard. The slice grants a credit only
-while it can hold one more request in its input buffer, one more scoreboard
-entry and one more waiting-table slot, counting each request for which a
-credit is outstanding or which is between the input register and the
-scoreboard. A request therefore never meets a full scoreboard or a full
-waiting table. When the scoreboard fills, the credits run out and the host
-stream stalls at the top.
+while the free scoreboard entries, and likewise the free waiting-table slots,
+outnumber the requests for which a credit is outstanding or which are in edges
+5 and 6. A request therefore never meets a full scoreboard or a full waiting
+table. When the scoreboard fills, the credits run out and the host stream
+stalls at the top. With 8 entries this reservation admits fewer credits than
+the loop needs, so a stream of hits to a single slice runs below one request
+per cycle (Taconite-TPE design review, row D1).
 
 The other streams across the boundary (``rsp_*``, ``fetch_*``, ``mapwr_*``)
 use a registered ready. The station drops ready at edge ``e``. The slice
@@ -379,61 +385,65 @@ Scoreboard
 
 A change to the mapping of an extent is always made by a scoreboard entry of
 the slice that owns the extent. An entry is found by (volume, vext), and at
-most one entry exists for an extent. An entry holds the extent's running state
-(mapped or unmapped, and the pext), a dirty flag and the list of requests that
-wait on it. The waiting-request table holds these lists for the whole slice.
-It has as many slots as the scoreboard has entries (16), and each request that
-waits on a fetch takes one slot.
+most one live entry that has not failed exists for an extent. An entry holds
+the extent's running state (mapped or unmapped, and the pext), whether its
+fetch, install and map write are still to be done, and the list of requests
+that wait on it. The waiting-request table holds these lists for the whole
+slice in 32 slots (``WAIT_SLOTS`` in ``tpe_scoreboard``), each list in arrival
+order. Every request that an entry handles takes one slot.
 
-At edge 7 a request is handled in this order.
+The scoreboard is searched at edge 5 with the lookup's (volume, vext). An
+entry created at edge 7 in the same cycle is caught by a bypass, so a lookup
+one cycle behind the request that creates an entry also finds it. At edge 7 a
+request is handled in this order.
 
 #. A request whose directory entry is invalid, and a write or unmap to a
    read_only volume, is answered ERROR and changes nothing.
-#. A request that matches a live entry is handled by that entry. It joins the
-   entry's list if the entry's fetch is still outstanding or requests are
-   still waiting. Otherwise it executes at once against the entry's state.
+#. A request that matches a live entry joins that entry's list.
 #. A request that hits in the ways and needs no change is answered from the
    cache word: a read, a write to a mapped extent and an unmap of an unmapped
    extent.
 #. A write that hits an unmapped word, or an unmap that hits a mapped word,
-   takes a new entry with the word's state and executes at once.
+   takes a new entry with the word's state and joins its list.
 #. A request that misses takes a new entry, which sends a fetch of the map
-   entry, and waits on it.
+   entry, and joins its list.
 
-A configure packet of kind 1 writes the directory at edge 5 in its place in
-the stream. A packet of kind 0 waits at edge 7, with the lookups behind it,
-until no request waits in the slice, and then sets the pool base. Each request
-keeps the directory fields (pool, read_only) that it read at edge 5.
-
-Executing a request against a running state gives the outcomes that
-Taconite-TPE interface, section Request outcomes, lists. A write to an
-unmapped state allocates from the pool of its directory entry, and an unmap of
-a mapped state releases the extent under the rule in `Release`_.
-
-When the fetch returns OKAY, the waiting requests are replayed in arrival
-order against the fetched state, one per cycle. Requests that match the entry
-during the replay join the end of the list. The final state is then installed
-in the cache. If the replay changed the state, the map write of the final
-state is sent, and the entry stays live until its write response (B) returns.
-A fetch that returns an error answers all waiting requests with ERROR,
-installs nothing and frees the entry. A write that must allocate while the
+One replay engine per slice executes the lists of entries whose state is
+known, one request per cycle in arrival order, against the running state.
+Requests that join a list during its replay go to its end, so a request that
+meets an entry whose fetch has returned executes within a few cycles.
+Executing a request gives the outcomes that Taconite-TPE interface, section
+Request outcomes, lists. A write to an unmapped state allocates from the pool
+of the entry's directory entry, and an unmap of a mapped state releases the
+extent under the rule in `Release`_. A write that must allocate while the
 allocator has no extent ready, but is not empty, waits and holds the replay
 behind it.
 
-While its map write is outstanding, an entry keeps answering requests for its
-extent at once. A request that changes the state there updates the state,
-installs it and sets the dirty flag. When B returns OKAY with the dirty flag
-set, the entry clears the flag and writes the current state again. When B
-returns an error, the entry writes the current state again. The entry retires
-only when B returns OKAY with the flag clear, so the backing map always ends
-with the last state that the host was told. A fabric that keeps answering a
-map write with an error keeps that entry live, and the slice keeps working
-until its other entries are used up.
+A fetch that returns OKAY sets the entry's state. Once the list has run
+empty, the state is installed in the cache, and if the replay changed it, the
+map write of the final state is sent. A fetch that returns an error, or that
+is lost to a fabric reset, marks the entry failed. Its waiting requests are
+answered ERROR, nothing is installed, and a later lookup of the extent takes
+a new entry.
 
-An entry retires only after all lookups that read the ways before its last
-install has passed edge 7, a few cycles after the install. A later lookup
-therefore finds either the installed word or the live entry, and does not
-fetch a map entry that is about to change.
+A request that meets an entry whose map write is outstanding joins the list
+and executes at once against the entry's state. A change made there is
+installed at once and asks for another map write, which is sent after the B
+of the outstanding one. A B with an error also asks for the current state to
+be written again. The entry retires only when no map write is outstanding or
+asked for, so the backing map always ends with the last state that the host
+was told. A fabric that keeps answering a map write with an error keeps that
+entry live, and the slice keeps working until its other entries are used up.
+
+An entry also retires only after its install has landed and every lookup
+that read the ways before it has passed edge 7. A later lookup therefore
+finds either the installed word or the live entry, and does not fetch a map
+entry that is about to change.
+
+A configure packet waits in the slice's input register, with the requests
+behind it, until edges 5 and 6 are empty and no entry is live. A packet of
+kind 1 then writes the directory and a packet of kind 0 sets the pool base.
+All requests of one entry have therefore read the same directory entry.
 
 Install
 -------
@@ -449,11 +459,12 @@ Allocator
 ---------
 
 Each pool has its own allocator with a 256 x 64 bitmap (bit set means free), a
-256-bit summary in flops, an active word register and a read-ahead word
-register. A summary bit is set for a word that holds a free bit and is neither
-the active word nor the word read ahead. An allocation takes the lowest free
-bit of the active word. When the active word empties, the read-ahead word
-becomes active. A find-first-free over the summary picks the next word, clears
+256-bit summary in flops, three word registers (the active word and up to two
+words read ahead) and a release queue of four entries. A summary bit is set
+for a word that holds a free bit and is in no register. An allocation takes
+the lowest free bit of the active word. When the active word empties, the
+next word held becomes active. While fewer than three words are held or being
+read, a find-first-free over the summary picks the lowest listed word, clears
 its summary bit in the same cycle and starts its read. This loop decides
 whether a pool can allocate in each cycle, and it cannot be pipelined, so it
 is the slice's tightest path and must close without exceeding the SLVT share.
@@ -461,20 +472,21 @@ is the slice's tightest path and must close without exceeding the SLVT share.
 The single SRAM port is used once for each word taken, which keeps one
 allocation per cycle even when each word holds a single free bit. An emptied
 word is not written back, because its clear summary bit already marks it as
-full. A release is classified when it executes, not when it arrives.
+full. A release is classified when it leaves the queue, not when it arrives.
 
-* A release into the active or the read-ahead word sets the bit in that
-  register.
-* A release into a word whose summary bit is clear and which is neither
-  active nor read ahead (a full word) writes the one-hot word without a read
-  and sets its summary bit.
-* A release into a partly free word is a read-modify-write, queued and run in
-  port cycles that allocation does not use. Between its read and its write the
-  word cannot be selected by find-first-free.
+* A release into a word held in a register, or whose read is under way, sets
+  the bit in that word.
+* A release into a word whose summary bit is clear and which is not held (a
+  full word) writes the one-hot word without a read and sets its summary bit.
+* A release into a partly free word is a read-modify-write in port cycles
+  that the read-ahead does not use, or ahead of it when the queue is full.
+  Between its read and its write the word is out of the summary, so it
+  cannot be selected.
 
 The allocator reports empty, and a write is answered POOL_EMPTY, only when the
-summary, both word registers and the release queue hold no free bit. After a
-reset or a sweep the summary is all ones and both registers are empty.
+summary, the word registers, the word being read, a read-modify-write and the
+release queue hold no free bit. After a reset or a sweep the summary is all
+ones and no word is held. Releases that arrive during BIST are dropped.
 
 Release
 -------
@@ -486,7 +498,8 @@ and the first pool whose offset is below 16,384 gets bit ``offset`` released
 and a ``free_release[p]`` pulse. If no pool matches, only the mapping is
 cleared. An extent allocated before a core reset, in a pool whose base has
 since changed, is thus not released into the new range. The pool of the
-unmapping volume does not matter.
+unmapping volume does not matter. Taconite-TPE interface, section Request
+outcomes, gives the rule for a bit that is already free.
 
 Fill master
 -----------
@@ -502,11 +515,10 @@ least 8 entries, enough for the pointer round trip of about six cycles.
 On the fabric side a fetch becomes one AR and a map write one AW with one W
 beat. The AXI ID is ``{slice_id[2:0], entry[4:0]}``. The status record write
 uses ID 0xFF, so entry 31 of slice 7 must stay unused, which limits
-``SCOREBOARD_DEPTH`` to 31. The fill master never issues a read to an address
-whose map write is still waiting for B. The scoreboard already keeps such a
-read from being sent, and the hold is a second guard at the port. The
-transaction formats are given in Taconite-TPE interface, section Fill
-transactions.
+``SCOREBOARD_DEPTH`` to 31. A read to an address whose map write is still
+waiting for B is never sent, because the entry that made the write stays live
+until its B. The fill master holds no such read itself. The transaction
+formats are given in Taconite-TPE interface, section Fill transactions.
 
 Full-miss throughput
 --------------------
@@ -517,41 +529,46 @@ one AW with its W beat. The fill port issues at most one address per channel
 in each ``clk_fabric`` cycle, which is 600 / 900 x 1,000 = 667 addresses per
 1,000 ``clk_core`` cycles on each of AR and AW. The AR and AW channels run in
 parallel, so the engine accepts at most 667 full-miss requests per 1,000 core
-cycles. This is the specification's full-miss bound, and
-``test=workload`` prints the rate it reaches.
+cycles. This is the specification's full-miss bound. ``test=workload``
+prints the rate it reaches, and on the RTL it reached the bound with the
+bench's fabric answering within 1 to 3 ``clk_fabric`` cycles.
 
 The scoreboard sets the fabric latency at which the bound is still reached.
 With the requests spread evenly, each slice takes 667 / 8 = 83 misses per
-1,000 cycles. A slice holds 16 entries, about two of which stay reserved for
-requests in flight, so an entry must retire within about 14 / 0.083 = 168 core
+1,000 cycles. A slice holds 8 entries, about two of which stay reserved for
+requests in flight, so an entry must retire within about 6 / 0.083 = 72 core
 cycles. The engine's own pipeline and crossings take about 20 core cycles of
-that, which leaves about 148 core cycles (99 fabric cycles) for the fabric's
+that, which leaves about 52 core cycles (35 fabric cycles) for the fabric's
 read and write latencies together. These figures are estimates.
 
 Protocol models
 ---------------
 
 The ordering rules above are checked with two Murphi models, each at the
-smallest size at which requests collide. Their runs and findings are kept with
-the other run records.
+smallest size at which requests collide. Their sizes, runs and findings are
+given in Taconite-TPE models.
 
 ``model/tpe_protocol.m`` models the messages between the lookup, the
-scoreboard, the allocator and the backing map: miss, fetch, allocate, install,
-unmap and map write. Its fill port delivers read and write responses in any
+scoreboard with its waiting table, the allocator and the backing map: miss,
+fetch, allocate, install, unmap and map write, with fetch and map-write errors
+and one fabric reset. Its fill port delivers read and write responses in any
 order, and any message that a state does not expect is an error. It checks
 that an extent is owned by one entry at a time, that no physical extent is
 held by two virtual extents, that the backing map ends with the last state
 given to the host, and that no state deadlocks.
 
-``model/tpe_pipeline.m`` models the slice pipeline cycle by cycle from edge 4
-to edge 7, with the cache ways, the scoreboard and the waiting table, and with
-only the stall of `Hit pipeline`_ and the replay order of this section. It
-checks the same properties for back-to-back requests on one extent.
+``model/tpe_pipeline.m`` models the slice cycle by cycle from the station
+register to edge 7, with the cache ways and their single port, the install
+queue, the scoreboard, the waiting table with its slots reserved for requests
+in flight, and one allocator with its SRAM word, summary bit, word registers,
+release queue and read-modify-write. It checks the same properties for
+back-to-back requests on one extent.
 
-Both models leave out the hash and the other slices, the allocator's words and
-summary (an allocation returns any free extent of a small pool), the credits
-and readies, the crossings, the configuration packets and the resets. Each
-counterexample that either model finds becomes a directed case of the bench.
+The models leave out the hash and the other slices, the readies, the
+crossings, the configuration packets and the core reset. Each counterexample
+that either model found is kept as a directed case in
+``tests/cases/model_counterexamples.txt``, which the reference model's tests
+replay. The bench does not replay these cases yet.
 
 Memories
 ========
@@ -621,14 +638,14 @@ Clocks and crossings
    * - read-response and write-response FIFOs
      - ``clk_fabric``, ``clk_core``
      - as above
-   * - four 18-bit free counts and four below flags
+   * - four 18-bit free counts and four below flags, status record address
      - ``clk_core``, ``clk_fabric``
      - held data under a synchronized toggle
-   * - core reset, drain done
-     - ``clk_core``, ``clk_fabric`` and back
+   * - core reset, fabric busy and draining flags
+     - pin to ``clk_fabric``, flags back to ``clk_core``
      - two-flop synchronizer, level
    * - fabric reset
-     - ``clk_fabric``, ``clk_core``
+     - pin to ``clk_core``
      - two-flop synchronizer, level
    * - BIST start level
      - ``tck``, ``clk_core``
@@ -669,15 +686,20 @@ A core reset clears all ``clk_core`` registers. Afterwards all pool bases,
 low-water thresholds and fill bases are 0, all directory entries are invalid,
 and requests are answered ERROR until a directory entry is written. Each free
 count is 131,072, all extents are free and all cache words are invalid.
-Responses of requests accepted before the reset are not sent. The backing map
-keeps its contents, so the system must configure fresh pools, or clear the
-map, before it writes again.
+Responses of requests accepted before the reset are not sent, and map writes
+still held in the slices and stations are lost, so the backing map can lack
+changes that the host was told about. The backing map keeps its contents, so
+the system must configure fresh pools, or clear the map, before it writes
+again.
 
-The core reset also clears the fabric side of each fill FIFO and of the
-free-count crossing. The fabric side drops the requests still queued, but it
-completes each AXI handshake already begun and accepts and discards the R and
-B of all transactions still outstanding. ``host_req_ready`` stays low until
-that drain has finished, so no late response can meet a reused ID. The BIST
+In each domain, either reset freezes that domain's side of the fill master at
+once, and the FIFO pointers on that side are reset four cycles later. The
+fabric side counts the AR and AW that it has issued and not seen answered,
+and only a fabric reset clears that count. After a core reset it drops the
+requests still queued, completes each AXI handshake already begun, and
+accepts and discards R and B until the count is zero. ``host_req_ready``
+stays low until that drain has finished, so no late response can meet a
+reused ID. The BIST
 engine stops, and its last-value register is loaded from the start
 synchronizer during the reset, so a start level that is already high does not
 start a run.
@@ -686,18 +708,21 @@ Fabric reset alone
 ------------------
 
 A fabric reset loses all outstanding AXI transactions and all requests queued
-on the fabric side. It clears both sides of each fill FIFO. When the core side
-leaves this reset, each station sends one ``fill_abort`` pulse to its slices.
-A slice then answers ERROR to each request that waits on a fetch already sent,
-installs nothing for it and frees the entry. Each entry whose map write was
-sent and not acknowledged keeps its state and sends the map write again before
-anything else is sent for that extent, so no change that the host was told
-about is lost. Fetches and map writes that the slice has not yet sent are sent
-normally. Hits continue to be answered throughout.
+on the fabric side. It resets both sides of each fill FIFO. Once the core
+side's pointers have been reset, the fill master pulses ``fill_abort``, which
+each station passes to its two slices, and the stations empty their fetch and
+map-write buffers. A slice then answers ERROR to each request that waits on a
+fetch already sent, installs nothing for it and frees the entry. Each entry
+whose map write was sent and not acknowledged keeps its state and sends the map
+write again before anything else is sent for that extent, so no change that the
+host was told about is lost. Fetches and map writes that the slice has not yet
+sent are sent normally. Hits continue to be answered throughout.
 
-The fabric side's copy of the free counts and below flags is cleared, and the
-core side sends the current values again. A pool that is below its threshold
-then causes one status record write.
+The core side sends the free counts and below flags to the fabric side again.
+A pool that is below its threshold is meant to cause one status record after
+the reset. As built, a record that had reached the fabric side and was not yet
+written or answered is lost, and none follows (Taconite-TPE design review,
+row D2).
 
 Both resets
 -----------
@@ -709,48 +734,36 @@ Minimum length
 --------------
 
 Each reset pin must be held low for at least 16 ``clk_fabric`` cycles (26.7
-ns, 24 ``clk_core`` cycles), alone or together with the other. The length is
-set by the longest path that a reset must clear before either side leaves it,
-counting 3 edges for each two-flop synchronizer.
+ns, 24 ``clk_core`` cycles), alone or together with the other. Each pin has
+its own two-flop synchronizer in each clock. The side of the pin's own clock
+must stay frozen until the far side has frozen, reset its pointers and
+reported back through its busy flag. Counting 3 edges for each synchronizer,
+a core reset alone has the longest such chain.
 
-.. list-table:: Core reset alone
+.. list-table::
    :header-rows: 1
 
    * - Step
      - Time
      - Sum
-   * - core synchronizer
-     - 3 x 1.111 ns
-     - 3.33 ns
-   * - into ``clk_fabric``, fabric side of the FIFOs reset
-     - 3 x 1.666 ns
-     - 8.33 ns
-   * - reset pointers back through the core side's synchronizers
-     - 3 x 1.111 ns
-     - 11.67 ns
-
-.. list-table:: Fabric reset alone
-   :header-rows: 1
-
-   * - Step
-     - Time
-     - Sum
-   * - fabric synchronizer
+   * - fabric synchronizer, fabric side frozen
      - 3 x 1.666 ns
      - 5.00 ns
-   * - into ``clk_core``, core side of the FIFOs reset
-     - 3 x 1.111 ns
-     - 8.33 ns
-   * - reset pointers back through the fabric side's synchronizers
-     - 3 x 1.666 ns
-     - 13.33 ns
+   * - fabric side's pointers reset
+     - 4 x 1.666 ns
+     - 11.67 ns
+   * - busy flag register and core synchronizer
+     - 1.666 + 3 x 1.111 ns
+     - 16.67 ns
 
-A side leaves reset no earlier than one cycle of its own clock after its pin
-rises, so the pin must be low for at least 13.33 - 1.67 = 11.7 ns, seven
-fabric cycles. The slice, two register stages behind the core synchronizer, is
-in reset 6.7 ns after the pin falls, and the BIST start synchronizer settles
-in three core cycles, both well inside that time. The specified 16 fabric
-cycles give more than twice the 11.7 ns.
+The core side stays frozen for the pin time and at least six more core
+cycles (its synchronizer and the four-cycle delay), so the pin must be low for
+at least 16.67 - 6.67 = 10.0 ns. A fabric reset alone needs less, because the
+core side has reset its pointers within 7 x 1.111 = 7.8 ns, before the fabric
+side can leave its freeze. The slice, two register stages behind the core
+synchronizer, is in reset 6.7 ns after the pin falls, and the BIST start
+synchronizer settles in three core cycles. The specified 16 fabric cycles give
+more than twice the 10.0 ns.
 
 Modes
 =====
@@ -799,12 +812,10 @@ Memory BIST
 Each slice runs BIST on its nine macros together, through the BIST bundle that
 drives all macro ports while the run lasts. The algorithm is the SRAM form of
 March-SONOS, after *Investigation on disturbance characteristics and test
-algorithm of SONOS embedded flash memory* (Microelectronics & Computer, 2021),
-section 3.3. Its erase steps become writes of zero, because an erased SONOS
-cell reads 0, and its program steps become writes of the background. Section 4
-of the same paper shows that only the variant with repeated reads finds
-read-disturbance faults, which is why each write element is followed by ``n``
-reads of the row.
+algorithm of SONOS embedded flash memory*, sections 3.3 and 4, with its erase
+and program steps made writes of the background and its inverse. Section 4
+shows that only the variant with repeated reads finds read-disturbance
+faults, which is why each write is followed by ``n`` reads of the row.
 
 The background ``B`` is a row-alternating checkerboard: even rows
 0xAAAA_AAAA_AAAA_AAAA, odd rows 0x5555_5555_5555_5555. ``~B`` is its inverse.
@@ -817,56 +828,49 @@ The directory takes bits [31:0]. ``n`` is ``bist_repeat``, where 0 counts as
    * - Element
      - Address order
      - Operations on each row
-   * - M0
+   * - 0
      - ascending
-     - w0
-   * - M1
+     - wB
+   * - 1
      - ascending
-     - r0, wB, rB^n
-   * - M2
+     - rB, w~B, r~B^n
+   * - 2
      - ascending
-     - rB
-   * - M3
-     - ascending
-     - w0
-   * - M4
-     - descending
-     - r0, w~B, r~B^n
-   * - M5
-     - descending
      - r~B
-   * - M6
-     - ascending
-     - w0
-   * - M7
+   * - 3
+     - descending
+     - r~B, wB, rB^n
+   * - 4
+     - descending
+     - rB
+   * - 5
      - ascending
      - w~B, r~B^n
-   * - M8
+   * - 6
      - ascending
      - r~B
-   * - M9
-     - ascending
-     - w0
-   * - M10
+   * - 7
      - descending
      - wB, rB^n
-   * - M11
+   * - 8
      - descending
      - rB
 
 Each operation takes one cycle. The read data is compared in the next cycle,
 and any mismatch sets the memory's fail bit, which stays set until the next
-start. A run takes 256 x (14 + 4n) cycles: 4,608 cycles (5.1 us) for ``n`` = 1
-and 18,944 cycles for ``n`` = 15. ``bist_done`` rises after the last compare,
-and the sweep then takes 256 more cycles before credits return. The registers
-and the procedure are given in Taconite-TPE interface, section Test access
-port.
+start. The elements take 256 x (11 + 4n) cycles, and the sweep that follows
+takes 256 more, at the end of which ``bist_done`` rises and the slice is back
+in service. A run therefore takes 4,096 cycles (4.6 us) for ``n`` = 1 and
+18,432 cycles for ``n`` = 15. The registers, the procedure and the slice's
+start rules are given in Taconite-TPE interface, sections Test access port and
+Slice handshakes.
 
 A run destroys the mappings held in the slice, while the top keeps its free
 counts and the slices keep their pool bases. The engine must therefore be
-reset with ``rst_core_n`` before functional use after BIST. Requests presented
-during a run wait for credits and are answered ERROR after the sweep, because
-the sweep leaves all directory entries invalid.
+reset with ``rst_core_n`` before functional use after BIST. The slice grants
+no credit during a run, but credits that the top already holds stay valid.
+Requests sent on them wait through the run and are answered ERROR after the
+sweep, because the sweep leaves all directory entries invalid.
 
 Floorplan
 =========
@@ -901,8 +905,12 @@ A 1.5:1 rectangle of 17,313 um2 is sqrt(17,313 x 1.5) = 161.2 um wide and
 multiple of the 0.054 um placement site and the vertical pitches of M3, M5 and
 M7 (0.036, 0.048 and 0.064 um), so that the mirrored copies stay on the same
 tracks. The outline is therefore 93 x 1.728 = 160.704 um wide and 397 rows of
-0.27 um = 107.19 um high, 17,226 um2 at 54.3% and 1.499:1. The first synthesis
-replaces the cell estimate, and the height is then set again for 54%.
+0.27 um = 107.19 um high, 17,226 um2 at 54.3% and 1.499:1. The outline is
+derived again by these steps from each synthesis. The first placement used
+the 30,591-cell netlist of 16 entries, which gave 101 x 1.728 = 174.528 um by
+116.640 um at 55.6% starting utilization. The outline will be derived again
+for the 8-entry netlist, and the figures of this section and of `Clock
+structure`_ move with it.
 
 The long side runs across the spine, so all ports sit on the 107.19 um edge
 that faces it. The macros form two clusters of four, each two columns of two
@@ -924,12 +932,11 @@ Top
 ---
 
 The slices stand in two columns of four, west column R0 and east column MY,
-either side of a spine about 40 um wide. Rows are separated by 10 um channels,
+either side of a spine 23 x 1.728 = 39.744 um wide, a whole number of pitches
+that keeps the east column on track. Rows are separated by 10 um channels,
 and a 10 um channel runs along the south edge.
 
-* Width: 2 x 160.704 + 40 = 361.4 um, about 362 um. The spine's exact width
-  is a whole number of 1.728 um pitches, which keeps the east column on
-  track.
+* Width: 2 x 160.704 + 39.744 = 361.2 um, about 362 um.
 * Height: 4 x 107.19 + 3 x 10 + 10 = 468.8 um, about 470 um.
 
 The spine carries pipelined buses with a station at each row. Its widest
@@ -960,22 +967,27 @@ than the north row's. This exceeds the 100 ps skew limit, so the near taps are
 delayed until the eight taps arrive within about 50 ps of each other. That
 leaves about 50 ps for differences between the slices' own trees.
 
-Gating has two levels. A gate at each slice's clock entry opens only for
-events and for work the slice already holds: a request, a fill response, a
-write response or an abort arriving, an allocation, replay or install in
-progress, a transfer waiting on a ready, the reset pipeline, the sweep and
-BIST. Requests that wait on the fill port sit in gated flops, so a slice is
-closed between events even while misses are outstanding. Fine gates cover each
-register bank and each SRAM.
+Gating has two levels. The enable of the gate at each slice's clock entry is
+``wake``, the reset pipeline, the sweep, BIST, a change of the BIST start
+level, or the slice's own busy signal. Busy is formed from registers and
+covers a credit being granted, a request in the lookup pipeline, a fill
+answer or abort just taken, a replay, install, retirement or allocator step
+in progress, a fetch or map write not yet sent, and a response not yet sent.
+An entry that waits only on the fabric does not count, so requests that wait
+on the fill port sit in gated flops and a slice is closed between events even
+while misses are outstanding. Fine gates cover each register bank and each
+SRAM.
 
-The station launches ``wake`` one cycle ahead of each event, from a register
-on the balanced tree, and the entry gate's enable is timed as an ordinary
+The station launches ``wake`` in the cycle of each event at the slice pins,
+from a register on the balanced tree, so that the edge that ends the cycle
+takes the event into the slice. The entry gate's enable is timed as an ordinary
 clock-gating check. The entry gate is clocked about 345 ps before the balanced
 flops, so of the 1,111 - 345 - 33 = 733 ps left, the station register's
 clock-to-output delay, the gate's setup and OCV take an estimated 330 ps, and
 about 400 ps remain for the wire. The free pulse registers, which can be high
-when the gate closes, and the register that takes ``rst_core`` are on the
-ungated side.
+when the gate closes, are clocked by the ungated ``clk_core`` and mask their
+inputs with the gate's enable. The registers that take ``rst_core`` and
+``bist_start`` are on the ungated side too.
 
 Power
 =====
@@ -1010,7 +1022,8 @@ cannot take a larger share than the idle target allows. With an idle floor of
 15 + 0.25 x 85 = 36.25 units against the target of 40. The ungated tree's
 share is checked on the first slice clock tree, before the gate positions and
 ``wake`` timing are fixed. At least 90% of the flops sit behind a clock gate,
-and SLVT cells are at most 25% of the cells.
+and SLVT cells are at most 25% of the cells. As built, 99.8% of the slice's
+flops and 93.8% of the top's are behind a gate.
 
 Power grid and IR drop
 ======================
@@ -1083,8 +1096,13 @@ Verification
 ============
 
 The bench is self-checking and is written from this specification and
-Taconite-TPE interface. A reference model (``model/tpe_model.py``) predicts
-every response. The runs below are named by their ``test=`` argument.
+Taconite-TPE interface. Its own reference (``tb/tpe_tb_ref.sv``) checks every
+response and, once the fill port is quiet, the backing map, and its fabric
+model fails a run on each breach of the fill port rules that it checks (ID
+reuse, a read or second write to an address with a write outstanding, sizes,
+strobes and the order of AW and W). The Python reference
+model (``model/tpe_model.py``) can check the bench's transaction log. The runs
+below are named by their ``test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -1100,38 +1118,44 @@ every response. The runs below are named by their ``test=`` argument.
      - the workload at a quarter of its accepted rate, gives the
        quarter-load activity
    * - ``hit_throughput``
-     - sustained hits, prints ``FIGURE accepted_per_kcycle``
+     - sustained hits spread over all eight slices, prints ``FIGURE
+       accepted_per_kcycle``
    * - ``hit_latency``
      - single uncontended hits, prints ``FIGURE hit_latency_cycles``
    * - ``resets``
-     - each reset alone in mid-traffic, an access in the first cycle after,
-       both resets at minimum length, a random start state, a reset in each
-       cycle of a crossing transfer, a fabric reset with map writes
-       outstanding followed by eviction and a read of their extents
+     - a core reset alone in mid-traffic with a request held on the port
+       through it, a fabric reset alone with map writes outstanding followed
+       by eviction and a read of their extents, both resets together at
+       minimum length at 40 offsets behind a write
    * - ``same_extent``
-     - concurrent first writes and unmaps on one extent: W-U-W, W-R,
-       back-to-back U-W, U-U, install then read, an unmap while the map
-       write waits for B
+     - on one extent: read, unmap, write and read of mappings outside the
+       pools, W-U-W, W-R, four first writes, U-W, U-U-W, a second access at
+       each distance from 0 to 31 cycles, an unmap while the map write waits
+       for B, random requests to two extents of one set
    * - ``config``
-     - each configure kind, configuration against requests in flight,
-       fresh pool bases after a core reset and an unmap of an extent from the
-       old range
+     - each configure kind, a low-water record, directory and pool base
+       changes among requests, reserved bits set, read-only, invalid and
+       unconfigured volumes, an unmap of old extents after a core reset with
+       fresh pool bases, directory changes among random traffic
    * - ``scoreboard_full``
-     - 40 requests to one extent, and a miss burst that fills the scoreboard
+     - 40 requests to one extent, a miss burst into one slice, hits beside
+       waiting misses
    * - ``pool_empty``
-     - a pool run dry, one free bit per word then back-to-back allocation,
-       releases into words being read ahead, free counts checked through the
-       low-water status records
+     - a pool run dry in one slice, one free bit in every fourth word,
+       releases among allocations, a threshold write that puts a pool below,
+       free counts checked through the low-water status records
    * - ``fill_errors``
-     - RRESP and BRESP errors, reads returned ahead of writes, back-pressure
-       on each fill channel
+     - RRESP errors, repeated BRESP errors, responses returned in any order,
+       ready withheld on each fill channel
    * - ``bist``
-     - BIST through the TAP with the ports idle, then core and TAP resets
-       that must start nothing
+     - IDCODE, BYPASS and an unused instruction, two BIST runs through the
+       TAP with the ports idle, a core reset and a Test-Logic-Reset with the
+       start level high, each followed by traffic that must not be disturbed
 
-The project's own checks cover what the sign-off command does not: flat timing
-across the hierarchy, clock insertion and skew, the SLVT and gated-flop
-shares, the idle and quarter power ratios, the floorplan check (utilization,
-keep-outs, pin sides, macro orientation, routing layers, chains), a scan shift
-simulation through all chains, and a four-state reset simulation in which no
-control output is unknown after reset.
+In a four-state simulator every run starts from unknown flop values and fails
+if a control output is unknown after reset. The project's own checks cover what
+the sign-off command does not: clock insertion and skew, the SLVT and
+gated-flop shares, the floorplan (utilization, keep-outs, pin sides, macro
+orientation, routing layers, chains) and a scan shift simulation through all
+chains. Flat timing across the hierarchy and the idle and quarter power ratios
+have no check yet.
