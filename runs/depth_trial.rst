@@ -16,6 +16,9 @@ the slow corner with RVT and LVT cells.
    * - 8
      - 26,996
      - 9,621
+   * - 10
+     - 28,341
+     - 9,814
    * - 16
      - 30,591
      - 10,204
@@ -24,11 +27,20 @@ the slow corner with RVT and LVT cells.
      - 10,762
 
 Each entry costs about 460 cells, most of them in the search by volume and
-virtual extent and in the entry's state. Depth 8 is 4% above the estimate
-and was chosen. Eight slices then hold 64 entries, so at the fill port's
-bound of 667 requests per 1,000 core cycles an entry may live about 96 core
-cycles, which covers one fetch and one map write at the bench's fabric
-latency. The workload run's accepted rate shows whether it holds.
+virtual extent and in the entry's state. Depth 8 comes nearest the estimate
+and was taken first, but it cannot hold one lookup per cycle in one slice.
+The slice grants a credit only while its free entries cover every credit
+that the station holds and every lookup in edges 5 and 6, and a stream at
+full rate keeps about nine requests in flight. A bench run that sent every
+hit to one slice accepted 890 requests per 1,000 cycles at depth 8 and 1,000
+at depth 10, so depth 10 (28,341 cells, 9% above the estimate) is the
+smallest that meets the requirement and was chosen.
+
+The same runs showed that the fill master sized its table of read lanes as
+eight times the depth, while it indexes the table by slice and the entry's
+binary number, so a depth that is not a power of two lost the lane of slices
+5 to 7 and returned the wrong half of the read data. The table now has
+eight times the next power of two.
 
 The netlists came from the RTL at the commit that added the slice partition,
 with the package's depth changed in a scratch copy. Nothing was placed.
