@@ -1,0 +1,13 @@
+SYNTH_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+VIEWER_TOOL := openroad
+
+# synthesis reads its inputs from the environment
+RUN_SYNTHESIS = $(SYNTH_TOOL) tools/synth.tcl
+
+# layout takes the stage script, the viewer a picture script
+RUN_LAYOUT = $(LAYOUT_TOOL) -no_init -threads $(THREADS) -exit
+RUN_VIEWER = QT_QPA_PLATFORM=offscreen $(VIEWER_TOOL) -no_init -no_splash -threads $(THREADS) -exit
+
+# scan flops come from the layout's swap, never from synthesis
+SYNTH_DONT_USE = $(DONT_USE) SDF*
