@@ -1,0 +1,138 @@
+BUILD_DIR ?= build
+RTL_DIR ?= rtl
+THREADS ?= 8
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# kit views
+ASAP7_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+ASAP7_LEF_DIR = $(PLATFORM_DIR)/lef
+VT_FLAVORS = RVT LVT
+MACROS = fakeram_256x64 fakeram7_256x32
+TECH_LEF = $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS = $(foreach vt,$(VT_FLAVORS),$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
+            $(foreach macro,$(MACROS),$(ASAP7_LEF_DIR)/$(macro).lef)
+corner_libs = $(foreach vt,$(VT_FLAVORS), \
+                $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+                $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz) \
+              $(foreach macro,$(MACROS),$(ASAP7_LIB_DIR)/$(macro).lib)
+SLOW_LIBS = $(call corner_libs,SS)
+FAST_LIBS = $(call corner_libs,FF)
+TYPICAL_LIBS = $(call corner_libs,TT)
+
+# flops without a scan twin, latches, and the thin cells that crowd the pins
+DONT_USE = DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*
+
+# sources of each level, in the order of its design file
+PYTHON ?= python3
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+tpe_slice_SOURCES ?= $(call design_files,tpe_slice)
+tpe_top_SOURCES ?= $(call design_files,tpe_top)
+
+# hardened blocks of each level
+tpe_top_BLOCKS = tpe_slice
+
+# microns per pixel of the layout pictures
+tpe_slice_IMAGE_RESOLUTION = 0.1
+tpe_top_IMAGE_RESOLUTION = 0.3
+block_lefs = $(foreach block,$($(1)_BLOCKS),$(BUILD_DIR)/$(block)/6_abstract/$(block).lef)
+block_libs = $(foreach block,$($(1)_BLOCKS),$(BUILD_DIR)/$(block)/6_abstract/$(block)_$(2).lib)
+
+LAYOUT_ENV = LEVEL=$* RESULTS=$(BUILD_DIR)/$* PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+             SDC=constraints/$*.sdc SIGNOFF_MODE=func DONT_USE='$(DONT_USE)' \
+             TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS) $(call block_lefs,$*)' \
+             LIBS='$(SLOW_LIBS) $(call block_libs,$*,slow)'
+
+STAGES = synth floorplan scan pdn place abstract
+LEVELS = tpe_slice tpe_top
+
+# hashes and checkpoints are kept, though they look like intermediate files to make
+.PRECIOUS: $(foreach stage,1_synth 2_floorplan 3_scan 4_pdn 5_place 6_abstract,$(BUILD_DIR)/%/$(stage).hash) \
+  $(BUILD_DIR)/%/1_synth.v $(foreach stage,2_floorplan 3_scan 4_pdn 5_place,$(BUILD_DIR)/%/$(stage).odb) $(BUILD_DIR)/%/6_abstract.done
+.DELETE_ON_ERROR:
+
+.PHONY: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES) image,$(level)-$(stage))) FORCE
+FORCE:
+
+$(foreach level,$(LEVELS),$(eval $(level)-synth: $(BUILD_DIR)/$(level)/1_synth.v))
+$(foreach level,$(LEVELS),$(eval $(level)-floorplan: $(BUILD_DIR)/$(level)/2_floorplan.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-scan: $(BUILD_DIR)/$(level)/3_scan.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-pdn: $(BUILD_DIR)/$(level)/4_pdn.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-place: $(BUILD_DIR)/$(level)/5_place.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-abstract: $(BUILD_DIR)/$(level)/6_abstract.done))
+$(foreach level,$(LEVELS),$(eval $(level)-image: $(BUILD_DIR)/$(level)/5_place.png))
+
+# A stage reruns when the content of its inputs changes. Each hash file is rewritten only when
+# the sums differ, so make sees a new date on it only then.
+define update_hash
+	@mkdir -p $(@D)
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@echo '$(HASH_EXTRA)' | md5sum >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# views and settings that every stage reads
+$(BUILD_DIR)/%.hash: HASH_EXTRA = $(SLOW_LIBS) $(CELL_LEFS) $(DONT_USE)
+
+# synthesis
+$(foreach level,$(LEVELS),$(eval $(BUILD_DIR)/$(level)/1_synth.hash: $($(level)_SOURCES)))
+$(BUILD_DIR)/tpe_top/1_synth.hash: $(call block_libs,tpe_top,slow)
+$(BUILD_DIR)/%/1_synth.hash: HASH_EXTRA = $(SLOW_LIBS) $(SYNTH_DONT_USE) $($*_KEEP)
+$(BUILD_DIR)/%/1_synth.hash: constraints/%.sdc tools/synth.tcl FORCE
+	$(update_hash)
+
+$(BUILD_DIR)/%/1_synth.v: $(BUILD_DIR)/%/1_synth.hash
+	rm -rf $(@D)/stages
+	SYNTH_TOP=$* SYNTH_OUT=$(@D) RTL_DIR=$(RTL_DIR) THREADS=$(THREADS) SIGNOFF_MODE=func \
+	SYNTH_SOURCES='$($*_SOURCES)' SYNTH_SDC=constraints/$*.sdc \
+	SYNTH_LIBS='$(SLOW_LIBS) $(call block_libs,$*,slow)' TECH_LEF=$(TECH_LEF) \
+	SYNTH_LEFS='$(CELL_LEFS) $(call block_lefs,$*)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+	SYNTH_BLACKBOX='$($*_BLOCKS)' SYNTH_KEEP='$($*_KEEP)' \
+	$(RUN_SYNTHESIS) > $(@D)/1_synth.log 2>&1
+
+# layout stages, each from the checkpoint of the one before
+$(BUILD_DIR)/tpe_top/2_floorplan.hash: $(call block_lefs,tpe_top)
+$(BUILD_DIR)/%/2_floorplan.hash: $(BUILD_DIR)/%/1_synth.v constraints/%.sdc flow/setup.tcl flow/floorplan.tcl flow/%/floorplan.tcl FORCE
+	$(update_hash)
+$(BUILD_DIR)/%/3_scan.hash: $(BUILD_DIR)/%/2_floorplan.odb flow/setup.tcl flow/scan_swap.tcl FORCE
+	$(update_hash)
+$(BUILD_DIR)/%/4_pdn.hash: $(BUILD_DIR)/%/3_scan.odb flow/setup.tcl flow/pdn.tcl flow/%/pdn.tcl FORCE
+	$(update_hash)
+$(BUILD_DIR)/%/5_place.hash: $(BUILD_DIR)/%/4_pdn.odb constraints/%.sdc flow/setup.tcl flow/place.tcl flow/%/place.tcl FORCE
+	$(update_hash)
+$(BUILD_DIR)/%/6_abstract.hash: $(BUILD_DIR)/%/5_place.odb constraints/%.sdc flow/setup.tcl flow/abstract.tcl FORCE
+	$(update_hash)
+
+$(BUILD_DIR)/%/2_floorplan.odb: $(BUILD_DIR)/%/2_floorplan.hash
+	$(LAYOUT_ENV) $(RUN_LAYOUT) flow/floorplan.tcl > $(@D)/2_floorplan.log 2>&1
+
+$(BUILD_DIR)/%/3_scan.odb: $(BUILD_DIR)/%/3_scan.hash
+	$(LAYOUT_ENV) $(RUN_LAYOUT) flow/scan_swap.tcl > $(@D)/3_scan.log 2>&1
+
+$(BUILD_DIR)/%/4_pdn.odb: $(BUILD_DIR)/%/4_pdn.hash
+	$(LAYOUT_ENV) $(RUN_LAYOUT) flow/pdn.tcl > $(@D)/4_pdn.log 2>&1
+
+$(BUILD_DIR)/%/5_place.odb: $(BUILD_DIR)/%/5_place.hash
+	$(LAYOUT_ENV) $(RUN_LAYOUT) flow/place.tcl > $(@D)/5_place.log 2>&1
+
+# one session for each corner, so every view keeps its own corner's delays
+$(BUILD_DIR)/%/6_abstract.done: $(BUILD_DIR)/%/6_abstract.hash
+	mkdir -p $(BUILD_DIR)/$*/6_abstract
+	$(LAYOUT_ENV) CORNER=fast LIBS='$(FAST_LIBS) $(call block_libs,$*,fast)' \
+	  $(RUN_LAYOUT) flow/abstract.tcl > $(BUILD_DIR)/$*/6_abstract/fast.log 2>&1
+	$(LAYOUT_ENV) CORNER=typical LIBS='$(TYPICAL_LIBS) $(call block_libs,$*,typical)' \
+	  $(RUN_LAYOUT) flow/abstract.tcl > $(BUILD_DIR)/$*/6_abstract/typical.log 2>&1
+	$(LAYOUT_ENV) CORNER=slow $(RUN_LAYOUT) flow/abstract.tcl > $(BUILD_DIR)/$*/6_abstract/slow.log 2>&1
+	touch $@
+
+$(foreach level,$(LEVELS),$(eval \
+  $(BUILD_DIR)/$(level)/6_abstract/$(level).lef $(foreach corner,slow fast typical,$(BUILD_DIR)/$(level)/6_abstract/$(level)_$(corner).lib): \
+    $(BUILD_DIR)/$(level)/6_abstract.done ;))
+
+# picture of the placed layout
+$(BUILD_DIR)/%/5_place.png: $(BUILD_DIR)/%/5_place.odb flow/image.tcl
+	LEVEL=$* RESULTS=$(BUILD_DIR)/$* TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS) $(call block_lefs,$*)' \
+	IMAGE_RESOLUTION=$($*_IMAGE_RESOLUTION) \
+	$(RUN_VIEWER) flow/image.tcl > $(@D)/5_place.image.log 2>&1

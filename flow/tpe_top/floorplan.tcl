@@ -1,0 +1,59 @@
+# die
+# Two columns of four slices around the spine, 10 um channels between the rows and along the south
+# edge, and nothing beyond the slices elsewhere. The spine is 23 times the 1.728 um grid (39.7 um),
+# so both columns stay on the slices' own grid; the channels are 19 rows (10.26 um).
+set slice [[ord::get_db] findMaster tpe_slice]
+set microns [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+set slice_width [expr {[$slice getWidth] / $microns}]
+set slice_height [expr {[$slice getHeight] / $microns}]
+set spine 39.744
+set channel 10.26
+set die_width [expr {2 * $slice_width + $spine}]
+set die_height [expr {4 * $slice_height + 4 * $channel}]
+set die_area [list 0 0 $die_width $die_height]
+set core_area $die_area
+
+# slices
+# Slices 2r and 2r+1 share the spine station of row r, counted from the south. The west copy is R0
+# and the east copy MY, so both bring their ports to the spine.
+set slices [lsort -dictionary [lmap inst [get_cells -filter "ref_name == tpe_slice" *] { get_full_name $inst }]]
+set macro_places {}
+set index 0
+foreach name $slices {
+  set row [expr {$index / 2}]
+  set y [expr {$channel + $row * ($slice_height + $channel)}]
+  if {$index % 2 == 0} {
+    lappend macro_places $name 0 $y R0
+  } else {
+    lappend macro_places $name [expr {$die_width - $slice_width}] $y MY
+  }
+  incr index
+}
+
+# pins
+# The core clock enters at the SW corner into the south channel. Host ports sit on the west edge in
+# the middle channel, the fill port on the north edge at the spine, test ports on the south edge.
+set pin_layers_horizontal M4
+set pin_layers_vertical M5
+set pin_min_tracks 1
+set fixed_pins [list [list -pin_name clk_core -layer M4 -location [list 0 [expr {$channel / 2}]] -force_to_die_boundary]]
+
+# The fill and test ports may spread 40 um past the spine on either side, where M5 and M7 still
+# reach the spine over the slices.
+set middle_channel [expr {$channel + 2 * $slice_height + $channel}]
+set spine_west $slice_width
+set spine_east [expr {$slice_width + $spine}]
+set reach 40.0
+set pin_regions {}
+foreach {ports region} [list \
+    {host_req_*} [format "left:%.3f-%.3f" $middle_channel [expr {$middle_channel + $channel / 2}]] \
+    {host_rsp_*} [format "left:%.3f-%.3f" [expr {$middle_channel + $channel / 2}] [expr {$middle_channel + $channel}]] \
+    {fill_* clk_fabric rst_fabric_n} [format "top:%.3f-%.3f" [expr {$spine_west - $reach}] [expr {$spine_east + $reach}]] \
+    {tck tms tdi tdo test_mode scan_en scan_in* scan_out* rst_core_n} [format "bottom:%.3f-%.3f" [expr {$spine_west - $reach}] [expr {$spine_east + $reach}]]] {
+  lappend pin_regions [lsort -dictionary [lmap port [get_ports $ports] { get_full_name $port }]] $region
+}
+
+# cut rows around the slices, taps every 25 um
+set row_halo_x 1.08
+set row_halo_y 1.08
+set tap_distance 25

@@ -1,0 +1,35 @@
+# standard cell grid
+# The top's own cells sit in the spine and the channels. Their rails reach M6 through M5 straps
+# every 5.4 um, as in the slices.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# upper mesh
+# M7 straps every 10.8 um cross the slices' M6 pins. M8 and M9 carry the supply from the bumps
+# with 1.6 um straps every 10 um, so each 20 um pad covers two straps of its net.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# default V6 arrays break the cut spacing rule
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+# default V8 arrays break the cut spacing rule
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# slices
+# Each slice brings its supply out as M6 straps; the core grid's M7 straps join them from above.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells {tpe_slice}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+
+# bumps
+# A VDD and VSS checkerboard on a 50 um pitch, 7 by 9 sites centred on the die, with 20 um pads.
+set bump_pitch 50.0
+set bump_columns 7
+set bump_rows 9
+set bump_pad 20.0
