@@ -42,10 +42,3 @@ set_input_delay {*}$outside -max $station $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max $station [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
-
-# slice number
-# The top ties slice_id of each copy to its constant number, so it never switches, and its paths
-# into the scoreboard's range check get two cycles.
-set_multicycle_path 2 -setup -from [get_ports slice_id*]
-# the hold check stays at the launch edge
-set_multicycle_path 1 -hold -from [get_ports slice_id*]

@@ -1,7 +1,17 @@
 # core size
-# The first synthesis of the RTL gave 3,652 um2 of cells (26,996 cells). With the nine macros and
-# the taps that is 54% of the core.
-set cell_area 3652.0
+# The core is sized from the synthesized cells, each flop counted as the scan twin that replaces it,
+# so that cells, taps and the nine macros start at 54% once scan is in.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set cell_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^DFF([HL])QNx([123])_ASAP7_75t_(R|L|SL)$} [$master getName] -> edge drive vt]} {
+    set master [[ord::get_db] findMaster SDF${edge}x${drive}_ASAP7_75t_$vt]
+  }
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  }
+}
 set macro_area [expr {8 * 16.72 * 42.0 + 8.36 * 42.0}]
 set tap_area 110.0
 set utilization 0.54
