@@ -1,0 +1,55 @@
+Runs
+====
+
+Each row is one run of the flow at one level. Setup and hold slacks are at
+the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's
+uncertainty, from the flow's own timing report. Before the clock tree the
+clocks are ideal and hold is not repaired, so the hold column is empty. A
+record of each run that decided something is in this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Commit
+   * - depth-trial
+     - slice
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 26,996 to 34,328 cells
+     - ``c8ed2e6``
+   * - place-2
+     - slice
+     - detailed placement
+     - +69.8
+     - 0
+     -
+     -
+     -
+     - 30,360 cells, core 19,969 um2 at 54.0%
+     - ``48f5331``
+   * - place-2
+     - top
+     - detailed placement
+     - +130.6
+     - 0
+     -
+     -
+     -
+     - 19,582 cells, die 392.256 x 511.920 um
+     - ``48f5331``
+
+Records: ``depth_trial.rst`` (scoreboard depth), ``place-2.rst`` (first
+placement of both levels on the sized floorplan).
