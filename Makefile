@@ -24,9 +24,9 @@ bench:
 	signoff run signoff/tpe_slice.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/bench-slice
 	signoff run signoff/tpe_top.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/bench-top
 
-early: tpe_slice-place tpe_top-synth
+early: tpe_slice-place tpe_top-place
 	signoff run signoff/tpe_slice.toml --early $(BUILD_DIR)/tpe_slice/5_place.def --out $(BUILD_DIR)/signoff/early-slice
-	signoff run signoff/tpe_top.toml --early $(BUILD_DIR)/tpe_top/1_synth.v --out $(BUILD_DIR)/signoff/early-top
+	signoff run signoff/tpe_top.toml --early $(BUILD_DIR)/tpe_top/5_place.def --out $(BUILD_DIR)/signoff/early-top
 
 # whole sign-off, slice first
 signoff: signoff-slice signoff-top

@@ -6,7 +6,12 @@ foreach lef $::env(CELL_LEFS) {
 }
 read_verilog $results/1_synth.v
 link_design $level
-read_sdc $::env(SDC)
+# a constraint that names nothing stops the flow
+with_output_to_variable sdc_messages { read_sdc $::env(SDC) }
+puts -nonewline $sdc_messages
+if {[regexp {STA-\d+\][^\n]* not found} $sdc_messages]} {
+  error "the constraints name objects that do not exist"
+}
 
 source flow/$level/floorplan.tcl
 
