@@ -7,7 +7,7 @@ from dataclasses import dataclass, replace
 #   REQ <24 hex digits>                 request accepted at host_req_data
 #   RSP <16 hex digits>                 response delivered at host_rsp_data
 #   MAP <volume> <vext> <pext>          backing map entry preloaded as mapped (hex)
-#   RESET CORE                          rst_core_n asserted
+#   RESET CORE                          the core reset reached the host port
 #   RESET FABRIC                        rst_fabric_n asserted alone
 #   FILL_ERROR                          the fabric answered a read with RRESP != OKAY
 #   QUIET                               every response returned and the fill port idle
