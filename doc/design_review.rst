@@ -242,6 +242,49 @@ Closed
        read back.
      - ``model/tpe_protocol.m`` (asserts that the hold is never needed),
        every bench run
+   * - M3
+     - Pools whose base was never set all start at 0, so an extent mapped
+       before a core reset can lie in a pool's range with its bit already
+       free. Its unmap pulsed ``free_release``, and that pool's count rose
+       to 131,073.
+     - minor
+     - The allocator reports a release only when it sets a bit that was
+       clear, and ``free_release`` follows that report.
+     - ``config`` (unmaps of extents never allocated, then a threshold of
+       131,073 whose status record must show every count at 131,072)
+   * - D1
+     - Hits that all go to one slice. A credit is granted only while the
+       free entries outnumber the outstanding credits and the lookups in
+       edges 5 and 6, about nine at full rate, and 8 entries gave 890
+       accepted per 1,000 cycles.
+     - serious
+     - ``SCOREBOARD_DEPTH`` is 10, the smallest depth that takes one lookup
+       per cycle in a single slice.
+     - ``hit_throughput`` (64 warm extents of one slice, 1,000 accepted per
+       1,000 cycles)
+   * - D2
+     - A pool falls below its threshold, and a fabric reset arrives before
+       the status record is written or answered. The record was lost.
+     - minor
+     - After a fabric reset alone, a pool below its threshold raises the
+       record request again, and one record is written once the fill port
+       is back.
+     - ``resets`` (a fabric reset with the record's B outstanding, and one
+       with its address handshake waiting, each giving exactly one record)
+   * - D3
+     - The fabric returns an R or B whose ID has no transaction outstanding.
+       The fill master's outstanding count still falls.
+     - minor
+     - No fix. Such an answer breaks the AXI protocol, and the interface
+       states that its effect is undefined.
+     - none (outside the protocol)
+   * - D5
+     - BIST_STATUS is captured in the first ``tck`` cycle in which a slice's
+       synchronized done bit is 1, and showed the previous run's fail bits.
+     - minor
+     - The done and fail bits that the TAP captures load on the same ``tck``
+       edge from held data.
+     - ``bist`` (every capture, one of them in the first cycle of done)
 
 Open
 ====
@@ -255,62 +298,12 @@ Open
      - Severity
      - Intended rule, and what is built
      - Covered by
-   * - M3
-     - Pools whose base was never set all start at 0, so an extent mapped
-       before a core reset can lie in a pool's range with its bit already
-       free. Its unmap pulses ``free_release``, and that pool's count rises
-       above the number of free extents (131,073 after one such unmap).
-     - minor, open
-     - The release of a bit that is already free is dropped without a
-       pulse. The scoreboard releases every in-range extent
-       (``tpe_scoreboard.sv`` lines 401 to 406), and the allocator cannot
-       tell that the bit was free.
-     - not covered yet
-   * - D1
-     - Hits that all go to one slice. A credit is granted only while the
-       free entries outnumber the outstanding credits and the lookups in
-       edges 5 and 6. One lookup per cycle needs six credits outstanding
-       (the credit loop) and two lookups in flight, so 6 + 2 + 1 = 9 free
-       entries, and the slice has 8.
-     - serious, open
-     - Each slice takes one lookup per cycle. The slice takes fewer
-       (``tpe_slice.sv`` lines 236 to 241, ``tpe_scoreboard.sv`` lines 211
-       and 212). With 16 entries the reservation would not limit the loop.
-     - not covered yet (``hit_throughput`` spreads its hits over all eight
-       slices)
-   * - D2
-     - A pool falls below its threshold, and a fabric reset arrives before
-       the status record is written or answered.
-     - minor, open
-     - After a fabric reset a pool that is below its threshold causes one
-       record. The request is cleared by the reset (``tpe_fill_master.sv``
-       lines 638 to 644) and is raised again only by a new crossing
-       (``tpe_free_counts.sv`` line 158), so the record is lost.
-     - not covered yet
-   * - D3
-     - The fabric returns an R or B whose ID has no transaction outstanding.
-     - minor, open
-     - Such an answer is taken and discarded. The slice ignores it, but the
-       fill master's outstanding count still falls (``tpe_fill_master.sv``
-       lines 628 to 635), so the drain after a later core reset can end
-       early or never.
-     - not covered yet
    * - D4
      - BIST is started while the top holds credits, or a start edge arrives
        during a sweep.
      - minor, open
-     - No request enters a slice during a run. Credits held when a run
-       starts stay valid, and one credit can be granted in the cycle between
-       a sweep and a waiting run (``tpe_slice.sv`` lines 237 to 241,
-       ``tpe_slice_bist.sv`` line 140). Such requests wait through the run
-       and are answered ERROR after its sweep.
-     - not covered yet
-   * - D5
-     - BIST_STATUS is captured in the first ``tck`` cycle in which a slice's
-       synchronized done bit is 1.
-     - minor, open
-     - A fail bit is valid whenever its done bit reads 1. The fail bits are
-       loaded at the end of that cycle (``tpe_bist_control.sv`` lines 72 to
-       83), so this capture shows the previous run's fail bits, or unknown
-       bits after power-up.
+     - BIST is started with the request port idle. Credits held when a run
+       starts stay valid, so a request already in a slice waits through the
+       run and the sweep and is answered ERROR from the cleared directory.
+       This is specified but has no bench case.
      - not covered yet

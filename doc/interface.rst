@@ -327,9 +327,8 @@ response with pext 0 does not show whether extent 0 was released. An extent
 ``P`` is released only when it lies in this slice's range of a pool's current
 base, as Taconite-TPE specification, section Release, defines. A release
 increments that pool's free count and an allocation decrements it. The
-release of a bit that is already free is meant to change nothing and pulse
-nothing. As built it still increments the count (Taconite-TPE design review,
-row M3).
+release of a bit that is already free changes nothing and pulses nothing
+(Taconite-TPE design review, row M3), so a free count never exceeds 131,072.
 
 Configuration
 =============
@@ -469,10 +468,11 @@ follow the order of their AWs, and a W beat is never presented before its AW.
 No ID is used twice among the outstanding reads, nor twice among the
 outstanding writes, so R and B may return in any order and interleaved in any
 way. ``fill_rready`` and ``fill_bready`` may be 0 while the response FIFOs are
-full. The fabric must answer each transaction exactly once. An R or B whose ID
-matches no outstanding transaction is meant to be taken and discarded. As
-built it is discarded in the slice but lowers the count that the drain after
-a core reset waits on (Taconite-TPE design review, row D3). The fill master
+full. The fabric must answer each transaction exactly once, as the AXI
+protocol requires. An R or B whose ID matches no outstanding transaction is
+outside the protocol and its effect is undefined. It is discarded in the slice
+but lowers the count that the drain after a core reset waits on (Taconite-TPE
+design review, row D3). The fill master
 never has a read outstanding to an address that has a write outstanding, and
 never two writes to one address.
 
@@ -635,8 +635,9 @@ pools 0 to 3 and 8 for the directory. Capture-DR loads the current status and
 Update-DR does nothing. A slice's done bit is 0 while it runs and after a core
 reset, and 1 from the end of the sweep that follows its run until the next
 start. Its fail bits read
-0 while its done bit reads 0 and are valid while it reads 1, except in the
-first ``tck`` cycle (Taconite-TPE design review, row D5). A set fail bit means
+0 while its done bit reads 0 and are valid whenever it reads 1, because both
+are loaded from held data on the same ``tck`` edge (Taconite-TPE design
+review, row D5). A set fail bit means
 that at least one read of that memory returned a wrong word.
 
 A BIST run is made in these steps.
@@ -836,7 +837,11 @@ Credits
    cycle in which ``req_credit`` is 1 returns one credit. The slice never has
    more than 8 credits outstanding. It grants none while ``rst_core`` is 1,
    during the sweep after a reset or a BIST run, or during a run, but credits
-   granted earlier stay valid (Taconite-TPE design review, row D4). After the
+   granted earlier stay valid. BIST must therefore be started with the
+   request port idle. A request that is already in a slice when a run starts
+   waits through the run and the sweep and is then answered from the cleared
+   state, which is ERROR because every directory entry is invalid
+   (Taconite-TPE design review, row D4). After the
    sweep it grants its first credits on consecutive cycles.
 
 Readies

@@ -54,9 +54,11 @@ and the BIST engine (``tpe_slice_bist``). SRAMs, clock gates and synchronizers
 are instantiated only through the wrappers ``tpe_sram_256x64``,
 ``tpe_sram_256x32``, ``tpe_clock_gate`` and ``tpe_sync``.
 
-The slice is sized by ``SCOREBOARD_DEPTH`` in ``tpe_pkg``, which is 8. Trial
-synthesis at 8, 16 and 24 entries gave 26,996, 30,591 and 34,328 cells, and 8
-is nearest the estimate (run record Scoreboard depth trial). The ID rule in
+The slice is sized by ``SCOREBOARD_DEPTH`` in ``tpe_pkg``, which is 10. Trial
+synthesis at 8, 10, 16 and 24 entries gave 26,996, 28,341, 30,591 and 34,328
+cells. Depth 8 is nearest the estimate but cannot sustain one lookup per cycle
+in a single slice (see the credit paragraph in `Hit pipeline`_), so 10, the
+smallest depth that does, was taken (run record Scoreboard depth trial). The ID rule in
 `Fill master`_ allows at most 31. The top instantiates the slices without
 parameter overrides, and each copy reads its number from its ``slice_id``
 pins.
@@ -345,8 +347,8 @@ it read (`Scoreboard`_).
 The bench reports the hit figures as ``FIGURE hit_latency_cycles N`` (the
 largest uncontended hit latency, from ``test=hit_latency`` only) and ``FIGURE
 accepted_per_kcycle N`` (requests accepted per 1,000 cycles of sustained
-offered load after warm-up, from ``test=hit_throughput``, whose hits spread
-over all slices). The target for the latter is at least 1,000. The RTL gives
+offered load after warm-up, from ``test=hit_throughput``, whose measured hits
+all go to one slice, so the figure holds for a slice as well as for the top). The target for the latter is at least 1,000. The RTL gives
 the latency derived above and 1,000.
 
 Flow control
@@ -366,9 +368,12 @@ while the free scoreboard entries, and likewise the free waiting-table slots,
 outnumber the requests for which a credit is outstanding or which are in edges
 5 and 6. A request therefore never meets a full scoreboard or a full waiting
 table. When the scoreboard fills, the credits run out and the host stream
-stalls at the top. With 8 entries this reservation admits fewer credits than
-the loop needs, so a stream of hits to a single slice runs below one request
-per cycle (Taconite-TPE design review, row D1).
+stalls at the top. A stream at full rate keeps about nine requests in flight
+(six credits in the loop, two lookups in edges 5 and 6, and one in the input
+register), so the reservation needs at least ten entries to leave one lookup
+per cycle in a single slice unhindered. At 8 entries it admitted only 890 hits
+per 1,000 cycles to one slice, which set ``SCOREBOARD_DEPTH`` at 10
+(Taconite-TPE design review, row D1).
 
 The other streams across the boundary (``rsp_*``, ``fetch_*``, ``mapwr_*``)
 use a registered ready. The station drops ready at edge ``e``. The slice
@@ -535,10 +540,10 @@ bench's fabric answering within 1 to 3 ``clk_fabric`` cycles.
 
 The scoreboard sets the fabric latency at which the bound is still reached.
 With the requests spread evenly, each slice takes 667 / 8 = 83 misses per
-1,000 cycles. A slice holds 8 entries, about two of which stay reserved for
-requests in flight, so an entry must retire within about 6 / 0.083 = 72 core
+1,000 cycles. A slice holds 10 entries, about two of which stay reserved for
+requests in flight, so an entry must retire within about 8 / 0.083 = 96 core
 cycles. The engine's own pipeline and crossings take about 20 core cycles of
-that, which leaves about 52 core cycles (35 fabric cycles) for the fabric's
+that, which leaves about 76 core cycles (51 fabric cycles) for the fabric's
 read and write latencies together. These figures are estimates.
 
 Protocol models
@@ -719,10 +724,8 @@ host was told about is lost. Fetches and map writes that the slice has not yet
 sent are sent normally. Hits continue to be answered throughout.
 
 The core side sends the free counts and below flags to the fabric side again.
-A pool that is below its threshold is meant to cause one status record after
-the reset. As built, a record that had reached the fabric side and was not yet
-written or answered is lost, and none follows (Taconite-TPE design review,
-row D2).
+A pool that is below its threshold causes one status record after the reset,
+once the fill port is back (Taconite-TPE design review, row D2).
 
 Both resets
 -----------
