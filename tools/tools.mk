@@ -11,3 +11,6 @@ RUN_VIEWER = QT_QPA_PLATFORM=offscreen $(VIEWER_TOOL) -no_init -no_splash -threa
 
 # scan flops come from the layout's swap, never from synthesis
 SYNTH_DONT_USE = $(DONT_USE) SDF*
+
+# the GDS merge runs KLayout's Python module
+RUN_GDS_MERGE = $(PYTHON_EXE)
