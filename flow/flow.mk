@@ -37,23 +37,26 @@ tpe_top_BLOCKS = tpe_slice
 # microns per pixel of the layout pictures
 tpe_slice_IMAGE_RESOLUTION = 0.1
 tpe_top_IMAGE_RESOLUTION = 0.3
-block_lefs = $(foreach block,$($(1)_BLOCKS),$(BUILD_DIR)/$(block)/6_abstract/$(block).lef)
-block_libs = $(foreach block,$($(1)_BLOCKS),$(BUILD_DIR)/$(block)/6_abstract/$(block)_$(2).lib)
+# The top reads the views of the routed block. The placed block's abstract (6_abstract) stays for
+# an early start of the top.
+block_lefs = $(foreach block,$($(1)_BLOCKS),$(BUILD_DIR)/$(block)/9_views/$(block).lef)
+block_libs = $(foreach block,$($(1)_BLOCKS),$(BUILD_DIR)/$(block)/9_views/$(block)_$(2).lib)
 
 LAYOUT_ENV = LEVEL=$* RESULTS=$(BUILD_DIR)/$* PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
              SDC=constraints/$*.sdc SIGNOFF_MODE=func DONT_USE='$(DONT_USE)' \
              TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS) $(call block_lefs,$*)' \
              LIBS='$(SLOW_LIBS) $(call block_libs,$*,slow)'
 
-STAGES = synth floorplan scan pdn place abstract
+STAGES = synth floorplan scan pdn place abstract cts route eco final views
 LEVELS = tpe_slice tpe_top
 
 # hashes and checkpoints are kept, though they look like intermediate files to make
-.PRECIOUS: $(foreach stage,1_synth 2_floorplan 3_scan 4_pdn 5_place 6_abstract,$(BUILD_DIR)/%/$(stage).hash) \
-  $(BUILD_DIR)/%/1_synth.v $(foreach stage,2_floorplan 3_scan 4_pdn 5_place,$(BUILD_DIR)/%/$(stage).odb) $(BUILD_DIR)/%/6_abstract.done
+.PRECIOUS: $(foreach stage,1_synth 2_floorplan 3_scan 4_pdn 5_place 6_abstract 6_cts 7_route 7_eco 8_final 9_views,$(BUILD_DIR)/%/$(stage).hash) \
+  $(BUILD_DIR)/%/1_synth.v $(foreach stage,2_floorplan 3_scan 4_pdn 5_place 6_cts 7_route 7_eco 8_final,$(BUILD_DIR)/%/$(stage).odb) \
+  $(BUILD_DIR)/%/6_abstract.done $(BUILD_DIR)/%/8_final.gds $(BUILD_DIR)/%/9_views.done
 .DELETE_ON_ERROR:
 
-.PHONY: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES) image,$(level)-$(stage))) FORCE
+.PHONY: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES) image route-image,$(level)-$(stage))) FORCE
 FORCE:
 
 $(foreach level,$(LEVELS),$(eval $(level)-synth: $(BUILD_DIR)/$(level)/1_synth.v))
@@ -63,6 +66,12 @@ $(foreach level,$(LEVELS),$(eval $(level)-pdn: $(BUILD_DIR)/$(level)/4_pdn.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-place: $(BUILD_DIR)/$(level)/5_place.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-abstract: $(BUILD_DIR)/$(level)/6_abstract.done))
 $(foreach level,$(LEVELS),$(eval $(level)-image: $(BUILD_DIR)/$(level)/5_place.png))
+$(foreach level,$(LEVELS),$(eval $(level)-cts: $(BUILD_DIR)/$(level)/6_cts.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-route: $(BUILD_DIR)/$(level)/7_route.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-eco: $(BUILD_DIR)/$(level)/7_eco.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-final: $(BUILD_DIR)/$(level)/8_final.gds))
+$(foreach level,$(LEVELS),$(eval $(level)-views: $(BUILD_DIR)/$(level)/9_views.done))
+$(foreach level,$(LEVELS),$(eval $(level)-route-image: $(BUILD_DIR)/$(level)/8_final.png))
 
 # A stage reruns when the content of its inputs changes. Each hash file is rewritten only when
 # the sums differ, so make sees a new date on it only then.
@@ -136,3 +145,62 @@ $(BUILD_DIR)/%/5_place.png: $(BUILD_DIR)/%/5_place.odb flow/image.tcl
 	LEVEL=$* RESULTS=$(BUILD_DIR)/$* TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS) $(call block_lefs,$*)' \
 	IMAGE_RESOLUTION=$($*_IMAGE_RESOLUTION) \
 	$(RUN_VIEWER) flow/image.tcl > $(@D)/5_place.image.log 2>&1
+
+# clock tree, routing and the final layout, timed at the slow and fast corners
+LAYOUT_CORNERS_ENV = FAST_LIBS='$(FAST_LIBS) $(call block_libs,$*,fast)'
+
+$(BUILD_DIR)/%/6_cts.hash: $(BUILD_DIR)/%/5_place.odb constraints/%.sdc flow/corners.tcl flow/cts.tcl flow/trunk.tcl flow/%/cts.tcl FORCE
+	$(update_hash)
+$(BUILD_DIR)/%/7_route.hash: $(BUILD_DIR)/%/6_cts.odb constraints/%.sdc flow/corners.tcl flow/route.tcl flow/%/route.tcl FORCE
+	$(update_hash)
+$(BUILD_DIR)/%/7_eco.hash: $(BUILD_DIR)/%/7_route.odb constraints/%.sdc flow/corners.tcl flow/eco.tcl flow/%/route.tcl flow/%/eco.tcl FORCE
+	$(update_hash)
+$(BUILD_DIR)/%/8_final.hash: $(BUILD_DIR)/%/7_eco.odb constraints/%.sdc flow/corners.tcl flow/finish.tcl flow/%/finish.tcl FORCE
+	$(update_hash)
+
+$(BUILD_DIR)/%/6_cts.odb: $(BUILD_DIR)/%/6_cts.hash
+	$(LAYOUT_ENV) $(LAYOUT_CORNERS_ENV) $(RUN_LAYOUT) flow/cts.tcl > $(@D)/6_cts.log 2>&1
+
+$(BUILD_DIR)/%/7_route.odb: $(BUILD_DIR)/%/7_route.hash
+	$(LAYOUT_ENV) $(LAYOUT_CORNERS_ENV) $(RUN_LAYOUT) flow/route.tcl > $(@D)/7_route.log 2>&1
+
+# last repairs on the extracted routes
+$(BUILD_DIR)/%/7_eco.odb: $(BUILD_DIR)/%/7_eco.hash
+	$(LAYOUT_ENV) $(LAYOUT_CORNERS_ENV) $(RUN_LAYOUT) flow/eco.tcl > $(@D)/7_eco.log 2>&1
+
+$(BUILD_DIR)/%/8_final.odb: $(BUILD_DIR)/%/8_final.hash
+	$(LAYOUT_ENV) $(LAYOUT_CORNERS_ENV) $(RUN_LAYOUT) flow/finish.tcl > $(@D)/8_final.log 2>&1
+
+$(BUILD_DIR)/%/8_final.def $(BUILD_DIR)/%/8_final.v: $(BUILD_DIR)/%/8_final.odb ;
+
+# GDS of the final layout: the platform's cells and every hardened block as instances
+ASAP7_GDS = $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
+block_gds = $(foreach block,$($(1)_BLOCKS),$(BUILD_DIR)/$(block)/8_final.gds)
+$(BUILD_DIR)/tpe_top/8_final.gds: $(call block_gds,tpe_top)
+$(BUILD_DIR)/%/8_final.gds: $(BUILD_DIR)/%/8_final.def flow/merge_gds.py
+	LEVEL=$* DEF=$< GDS=$@ LAYER_MAP=$(PLATFORM_DIR)/KLayout/asap7.lyt TECH_LEF=$(TECH_LEF) \
+	CELL_LEFS='$(CELL_LEFS) $(call block_lefs,$*)' GDS_FILES='$(ASAP7_GDS) $(call block_gds,$*)' \
+	GDS_ALLOW_EMPTY='fakeram' $(RUN_GDS_MERGE) flow/merge_gds.py > $(@D)/8_final.gds.log 2>&1
+
+# views of the routed block, one session for each corner
+$(BUILD_DIR)/%/9_views.hash: $(BUILD_DIR)/%/8_final.odb constraints/%.sdc flow/setup.tcl flow/views.tcl FORCE
+	$(update_hash)
+
+$(BUILD_DIR)/%/9_views.done: $(BUILD_DIR)/%/9_views.hash
+	mkdir -p $(BUILD_DIR)/$*/9_views
+	$(LAYOUT_ENV) CORNER=fast LIBS='$(FAST_LIBS) $(call block_libs,$*,fast)' \
+	  $(RUN_LAYOUT) flow/views.tcl > $(BUILD_DIR)/$*/9_views/fast.log 2>&1
+	$(LAYOUT_ENV) CORNER=typical LIBS='$(TYPICAL_LIBS) $(call block_libs,$*,typical)' \
+	  $(RUN_LAYOUT) flow/views.tcl > $(BUILD_DIR)/$*/9_views/typical.log 2>&1
+	$(LAYOUT_ENV) CORNER=slow $(RUN_LAYOUT) flow/views.tcl > $(BUILD_DIR)/$*/9_views/slow.log 2>&1
+	touch $@
+
+$(foreach level,$(LEVELS),$(eval \
+  $(BUILD_DIR)/$(level)/9_views/$(level).lef $(foreach corner,slow fast typical,$(BUILD_DIR)/$(level)/9_views/$(level)_$(corner).lib): \
+    $(BUILD_DIR)/$(level)/9_views.done ;))
+
+# picture of the routed layout
+$(BUILD_DIR)/%/8_final.png: $(BUILD_DIR)/%/8_final.def flow/image.tcl
+	LEVEL=$* RESULTS=$(BUILD_DIR)/$* TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS) $(call block_lefs,$*)' \
+	IMAGE_RESOLUTION=$($*_IMAGE_RESOLUTION) IMAGE_STAGE=8_final \
+	$(RUN_VIEWER) flow/image.tcl > $(@D)/8_final.image.log 2>&1

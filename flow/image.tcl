@@ -2,7 +2,8 @@ read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) {
   read_lef $lef
 }
-read_def $::env(RESULTS)/5_place.def
+set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "5_place"}]
+read_def $::env(RESULTS)/$stage.def
 
 # the supply mesh would hide the cells, so it stays out of the picture
 foreach net [[ord::get_db_block] getNets] {
@@ -13,5 +14,5 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-save_image -resolution $::env(IMAGE_RESOLUTION) $::env(RESULTS)/5_place.png
+save_image -resolution $::env(IMAGE_RESOLUTION) $::env(RESULTS)/$stage.png
 exit

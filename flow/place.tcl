@@ -129,9 +129,22 @@ foreach {clock bits} $scan_chains {
       [lsort -real -decreasing -index 1 [lrange $band $half end]]]
     set order [lmap entry $order { lindex $entry 2 }]
 
+    # A falling-edge flop behind a rising-edge one takes its bit in the same cycle, so that the
+    # chain would shift one bit short. Falling-edge flops go to the head of their chain.
+    set falling {}
+    set rising {}
+    foreach flop $order {
+      if {[string match SDFL* [[$flop getMaster] getName]]} {
+        lappend falling $flop
+      } else {
+        lappend rising $flop
+      }
+    }
+    set order [concat $falling $rising]
+
     # no chain may end on a synchronizer, whose first stage then would drive a port
     while {[string match $sync_pattern [[lindex $order end] getName]]} {
-      set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
+      set order [linsert [lrange $order 0 end-1] [llength $falling] [lindex $order end]]
     }
 
     set source [port_net "scan_in\[$bit\]"]

@@ -66,8 +66,8 @@ set cache_x [list [expr {$cache_east - 2 * $ram_width - $channel}] [expr {$cache
 set directory_x [expr {$cache_east + 2 * $row_halo_x}]
 
 # Both rows of a column sit on the core's edges, which leaves one channel across the middle for the
-# east-west traffic.
-set ram_y [list $margin_y [on_grid [expr {$margin_y + $core_height - $ram_height}] 0.048]]
+# east-west traffic. Both rows stand on the 0.048 um grid of M4, on whose tracks the SRAMs' pins lie.
+set ram_y [list [expr {ceil($margin_y / 0.048 - 1e-6) * 0.048}] [on_grid [expr {$margin_y + $core_height - $ram_height}] 0.048]]
 set directory_y [on_grid [expr {$margin_y + ($core_height - $ram_height) / 2}] 0.048]
 
 set macro_places {}

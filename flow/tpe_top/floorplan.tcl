@@ -21,7 +21,8 @@ set macro_places {}
 set index 0
 foreach name $slices {
   set row [expr {$index / 2}]
-  set y [expr {$channel + $row * ($slice_height + $channel)}]
+  # on the 0.048 um grid of M4, where the slice's pins meet the top's tracks
+  set y [expr {floor(($channel + $row * ($slice_height + $channel)) / 0.048) * 0.048}]
   if {$index % 2 == 0} {
     lappend macro_places $name 0 $y R0
   } else {
@@ -33,23 +34,27 @@ foreach name $slices {
 # pins
 # The core clock enters at the SW corner into the south channel. Host ports sit on the west edge in
 # the middle channel, the fill port on the north edge at the spine, test ports on the south edge.
-set pin_layers_horizontal M4
-set pin_layers_vertical M5
-set pin_min_tracks 1
+# Pins on neighbouring tracks left the router no room for their vias at the die's edge, so they
+# stand two tracks apart. The port groups then fit only on two layers each way: the host
+# requests and responses share the middle channel, and the fill port's write and read halves
+# share the spine's north end, each group on a layer of its own. The fill and test ports keep to
+# the spine, since the slices reach the north edge and leave no horizontal layer there.
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set pin_min_tracks 2
 set fixed_pins [list [list -pin_name clk_core -layer M4 -location [list 0 [expr {$channel / 2}]] -force_to_die_boundary]]
 
-# The fill and test ports may spread 40 um past the spine on either side, where M5 and M7 still
-# reach the spine over the slices.
 set middle_channel [expr {$channel + 2 * $slice_height + $channel}]
+
 set spine_west $slice_width
 set spine_east [expr {$slice_width + $spine}]
-set reach 40.0
 set pin_regions {}
 foreach {ports region} [list \
-    {host_req_*} [format "left:%.3f-%.3f" $middle_channel [expr {$middle_channel + $channel / 2}]] \
-    {host_rsp_*} [format "left:%.3f-%.3f" [expr {$middle_channel + $channel / 2}] [expr {$middle_channel + $channel}]] \
-    {fill_* clk_fabric rst_fabric_n} [format "top:%.3f-%.3f" [expr {$spine_west - $reach}] [expr {$spine_east + $reach}]] \
-    {tck tms tdi tdo test_mode scan_en scan_in* scan_out* rst_core_n} [format "bottom:%.3f-%.3f" [expr {$spine_west - $reach}] [expr {$spine_east + $reach}]]] {
+    {host_req_*} [format "left:%.3f-%.3f" $middle_channel [expr {$middle_channel + $channel}]] \
+    {host_rsp_*} [format "left:%.3f-%.3f" $middle_channel [expr {$middle_channel + $channel}]] \
+    {fill_aw* fill_w* fill_ar*} [format "top:%.3f-%.3f" $spine_west $spine_east] \
+    {fill_b* fill_r* clk_fabric rst_fabric_n} [format "top:%.3f-%.3f" $spine_west $spine_east] \
+    {tck tms tdi tdo test_mode scan_en scan_in* scan_out* rst_core_n} [format "bottom:%.3f-%.3f" $spine_west $spine_east]] {
   lappend pin_regions [lsort -dictionary [lmap port [get_ports $ports] { get_full_name $port }]] $region
 }
 
