@@ -50,6 +50,17 @@ record of each run that decided something is in this folder.
      -
      - 19,582 cells, die 392.256 x 511.920 um
      - ``48f5331``
+   * - signoff-slice-1
+     - slice
+     - routed, GDS, whole sign-off
+     - +38.9
+     - 0
+     - +16.8 (FF)
+     - 0
+     - 0
+     - die 176.256 x 117.720 um, 55.2%
+     - ``f6e9891``
 
 Records: ``depth_trial.rst`` (scoreboard depth), ``place-2.rst`` (first
-placement of both levels on the sized floorplan).
+placement of both levels on the sized floorplan), ``signoff-slice-1.rst``
+(the routed slice under the whole sign-off).
