@@ -909,11 +909,13 @@ multiple of the 0.054 um placement site and the vertical pitches of M3, M5 and
 M7 (0.036, 0.048 and 0.064 um), so that the mirrored copies stay on the same
 tracks. The outline is therefore 93 x 1.728 = 160.704 um wide and 397 rows of
 0.27 um = 107.19 um high, 17,226 um2 at 54.3% and 1.499:1. The outline is
-derived again by these steps from each synthesis. The first placement used
-the 30,591-cell netlist of 16 entries, which gave 101 x 1.728 = 174.528 um by
-116.640 um at 55.6% starting utilization. The outline will be derived again
-for the 8-entry netlist, and the figures of this section and of `Clock
-structure`_ move with it.
+derived again by these steps from each synthesis, with the synthesized
+cells' area in place of the estimate and every flop counted as its scan twin.
+
+At RTL freeze the outline is frozen as derived from the 10-entry netlist
+(about 30,400 cells): the slice die is 102 x 1.728 = 176.256 um by 117.720 um
+(20,749 um2), with a core of 172.8 x 115.56 um (19,969 um2), 52.7% used at the
+start and 54.0% after placement, at 1.497:1.
 
 The long side runs across the spine, so all ports sit on the 107.19 um edge
 that faces it. The macros form two clusters of four, each two columns of two
@@ -941,6 +943,10 @@ and a 10 um channel runs along the south edge.
 
 * Width: 2 x 160.704 + 39.744 = 361.2 um, about 362 um.
 * Height: 4 x 107.19 + 3 x 10 + 10 = 468.8 um, about 470 um.
+
+With the frozen slice outline and channels of 19 rows (10.26 um) the die is
+2 x 176.256 + 39.744 = 392.256 um wide and 4 x 117.720 + 4 x 10.26 = 511.920
+um high (200,804 um2).
 
 The spine carries pipelined buses with a station at each row. Its widest
 cross-section holds about 600 signals, against 1,111 + 833 + 625 = 2,569
@@ -1162,3 +1168,28 @@ gated-flop shares, the floorplan (utilization, keep-outs, pin sides, macro
 orientation, routing layers, chains) and a scan shift simulation through all
 chains. Flat timing across the hierarchy and the idle and quarter power ratios
 have no check yet.
+
+RTL freeze
+==========
+
+The RTL is frozen at the commit that declares it, with ``SCOREBOARD_DEPTH``
+at 10. The outlines that follow from it and join the limits are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die width (um)
+     - Die height (um)
+     - Die area (um2)
+   * - ``tpe_slice``
+     - 176.256
+     - 117.720
+     - 20,749
+   * - ``tpe_top``
+     - 392.256
+     - 511.920
+     - 200,804
+
+A later change of the RTL needs a reason from a sign-off report, a review
+row or a failing test, and is recorded with it in the run records.
