@@ -53,7 +53,8 @@ LEVELS = tpe_slice tpe_top
 # hashes and checkpoints are kept, though they look like intermediate files to make
 .PRECIOUS: $(foreach stage,1_synth 2_floorplan 3_scan 4_pdn 5_place 6_abstract 6_cts 7_route 7_eco 8_final 9_views,$(BUILD_DIR)/%/$(stage).hash) \
   $(BUILD_DIR)/%/1_synth.v $(foreach stage,2_floorplan 3_scan 4_pdn 5_place 6_cts 7_route 7_eco 8_final,$(BUILD_DIR)/%/$(stage).odb) \
-  $(BUILD_DIR)/%/6_abstract.done $(BUILD_DIR)/%/8_final.gds $(BUILD_DIR)/%/9_views.done
+  $(BUILD_DIR)/%/6_abstract.done $(BUILD_DIR)/%/8_final.def $(BUILD_DIR)/%/8_final.v $(BUILD_DIR)/%/8_final.gds \
+  $(BUILD_DIR)/%/9_views.done
 .DELETE_ON_ERROR:
 
 .PHONY: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES) image route-image,$(level)-$(stage))) FORCE

@@ -50,6 +50,16 @@ record of each run that decided something is in this folder.
      -
      - 19,582 cells, die 392.256 x 511.920 um
      - ``48f5331``
+   * - route-1
+     - top
+     - final (router violations left)
+     - +52.0
+     - 0
+     - +14.3
+     - 0
+     - 52
+     - die 392.256 x 511.920 um, 86%
+     - not committed
    * - signoff-slice-1
      - slice
      - routed, GDS, whole sign-off
@@ -63,4 +73,6 @@ record of each run that decided something is in this folder.
 
 Records: ``depth_trial.rst`` (scoreboard depth), ``place-2.rst`` (first
 placement of both levels on the sized floorplan), ``signoff-slice-1.rst``
-(the routed slice under the whole sign-off).
+(the routed slice under the whole sign-off), ``route-1.rst`` (the top's clock
+trunk and routing on the routed slice's views, timed by the flow on extracted
+wires, with no sign-off run yet).
