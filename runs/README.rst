@@ -59,7 +59,7 @@ record of each run that decided something is in this folder.
      - 0
      - 52
      - die 392.256 x 511.920 um, 86%
-     - not committed
+     - ``b754f97``
    * - signoff-slice-1
      - slice
      - routed, GDS, whole sign-off
@@ -70,9 +70,19 @@ record of each run that decided something is in this folder.
      - 0
      - die 176.256 x 117.720 um, 55.2%
      - ``f6e9891``
+   * - signoff-top-1
+     - top
+     - routed, GDS, whole sign-off (partial results)
+     - pass
+     - 0
+     - pass
+     - 0
+     - 52
+     - die 392.256 x 511.920 um
+     - ``b754f97``
 
 Records: ``depth_trial.rst`` (scoreboard depth), ``place-2.rst`` (first
 placement of both levels on the sized floorplan), ``signoff-slice-1.rst``
 (the routed slice under the whole sign-off), ``route-1.rst`` (the top's clock
 trunk and routing on the routed slice's views, timed by the flow on extracted
-wires, with no sign-off run yet).
+wires), ``signoff-top-1.rst`` (the first whole sign-off run of the top).
