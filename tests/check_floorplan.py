@@ -278,7 +278,7 @@ def check_chains(report, netlist, targets, settings):
 def check_layers(report, design, targets, settings):
     limit = layer_number(targets["top_layer"])
     settings.get("signal_layers")
-    names = [name for name in settings.values if "layer" in name]
+    names = [name for name in settings.values if re.search(r"layers?$", name)]
     for name in sorted(names):
         highest = top_layer(settings.get(name))
         report.check(f"layers {name}", highest <= limit, f"{settings.get(name)}, top layer M{limit}")
