@@ -253,9 +253,12 @@ def load_library(lef_files, def_path=None, masters=()):
     if def_path is not None and not lef_files:
         build = Path(def_path).resolve().parent.parent
         for master in sorted(set(masters) - set(library.macros)):
-            abstract = build / master / "6_abstract" / f"{master}.lef"
-            if abstract.is_file():
-                library.read(abstract)
+            # the routed block's views, else the placed block's abstract
+            for stage in ("9_views", "6_abstract"):
+                abstract = build / master / stage / f"{master}.lef"
+                if abstract.is_file():
+                    library.read(abstract)
+                    break
     return library
 
 
