@@ -6,7 +6,7 @@ The routed top of ``route-1`` was run through the whole sign-off command
 routed slice's views, so the top's slack leaves out paths inside the slices.
 The run used the configuration and bench as committed in ``b754f97``; the
 checks that had finished when this record was written are listed, and the
-rest (DRC, mutants, power and drop) had not finished or could not run.
+rest (DRC, power and drop) had not finished or could not run.
 
 .. list-table::
    :header-rows: 1
@@ -42,6 +42,9 @@ rest (DRC, mutants, power and drop) had not finished or could not run.
      - fail
      - the router's violations where port pins meet supply straps at the
        die's edge
+   * - mutants
+     - fail
+     - 24 of 30 caught (80%, bar 85%)
    * - lvs
      - fail
      - the four mirrored slices (MY) do not stand at their places in the
