@@ -11,7 +11,11 @@ output = os.environ["GDS"]
 technology = db.Technology()
 technology.load(os.environ["LAYER_MAP"])
 options = technology.load_layout_options
-options.lefdef_config.lef_files = [os.environ["TECH_LEF"]] + os.environ["CELL_LEFS"].split()
+# The reader takes LEF paths from the DEF's folder, so they are made absolute.
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in [os.environ["TECH_LEF"]] + os.environ["CELL_LEFS"].split()]
+missing_lefs = [path for path in options.lefdef_config.lef_files if not os.path.isfile(path)]
+if missing_lefs:
+    sys.exit(f"no LEF file {' '.join(missing_lefs)}")
 options.lefdef_config.macro_resolution_mode = 2
 
 layout = db.Layout()
