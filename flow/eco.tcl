@@ -29,6 +29,7 @@ foreach port $case_ports {
     -buffer_name ${port}_port -net_name ${port}_port
 }
 
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 if {[sta::worst_slack -max] < $eco_setup_margin} {
   repair_timing -setup -setup_margin $eco_setup_margin
 }

@@ -27,10 +27,12 @@ foreach {instance x y orient} $macro_places {
 foreach pin $fixed_pins {
   place_pin {*}$pin
 }
-foreach {pins region} $pin_regions {
-  set_io_pin_constraint -pin_names $pins -region $region -group -order
+if {[llength $pin_regions]} {
+  foreach {pins region} $pin_regions {
+    set_io_pin_constraint -pin_names $pins -region $region -group -order
+  }
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance_in_tracks -min_distance $pin_min_tracks
 }
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance_in_tracks -min_distance $pin_min_tracks
 
 # rows and taps
 tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \

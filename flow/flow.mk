@@ -197,7 +197,7 @@ $(BUILD_DIR)/%/9_views.done: $(BUILD_DIR)/%/9_views.hash
 	touch $@
 
 $(foreach level,$(LEVELS),$(eval \
-  $(BUILD_DIR)/$(level)/9_views/$(level).lef $(foreach corner,slow fast typical,$(BUILD_DIR)/$(level)/9_views/$(level)_$(corner).lib): \
+  $(BUILD_DIR)/$(level)/9_views/$(level).lef $(BUILD_DIR)/$(level)/9_views/$(level).spef $(foreach corner,slow fast typical,$(BUILD_DIR)/$(level)/9_views/$(level)_$(corner).lib): \
     $(BUILD_DIR)/$(level)/9_views.done ;))
 
 # picture of the routed layout

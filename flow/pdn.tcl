@@ -11,6 +11,17 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# pins placed after the grid leave out the slots that straps cover
+if {[info exists pin_regions]} {
+  foreach {pins region} $pin_groups {
+    set_io_pin_constraint -pin_names $pins -region $region -group -order
+  }
+  foreach {pins region} $pin_regions {
+    set_io_pin_constraint -pin_names $pins -region $region
+  }
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance_in_tracks -min_distance $pin_min_tracks
+}
+
 # supply points for the IR analysis: on every M9 strap of the bump's net under its pad
 if {[info exists bump_pitch]} {
   set block [ord::get_db_block]

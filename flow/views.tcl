@@ -20,6 +20,7 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set corner $::env(CORNER)
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 if {$corner eq "slow"} {
+  write_spef $views/$level.spef
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
 
   # The abstract states no symmetry, but the top mirrors its east column.

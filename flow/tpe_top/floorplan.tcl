@@ -32,31 +32,14 @@ foreach name $slices {
 }
 
 # pins
-# The core clock enters at the SW corner into the south channel. Host ports sit on the west edge in
-# the middle channel, the fill port on the north edge at the spine, test ports on the south edge.
-# Pins on neighbouring tracks left the router no room for their vias at the die's edge, so they
-# stand two tracks apart. The port groups then fit only on two layers each way: the host
-# requests and responses share the middle channel, and the fill port's write and read halves
-# share the spine's north end, each group on a layer of its own. The fill and test ports keep to
-# the spine, since the slices reach the north edge and leave no horizontal layer there.
+# The core clock enters at the SW corner into the south channel. The other ports are placed after
+# the power grid (flow/tpe_top/pdn.tcl), so that they leave out the tracks of the straps that run
+# to the die's edge.
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 set pin_min_tracks 2
 set fixed_pins [list [list -pin_name clk_core -layer M4 -location [list 0 [expr {$channel / 2}]] -force_to_die_boundary]]
-
-set middle_channel [expr {$channel + 2 * $slice_height + $channel}]
-
-set spine_west $slice_width
-set spine_east [expr {$slice_width + $spine}]
 set pin_regions {}
-foreach {ports region} [list \
-    {host_req_*} [format "left:%.3f-%.3f" $middle_channel [expr {$middle_channel + $channel}]] \
-    {host_rsp_*} [format "left:%.3f-%.3f" $middle_channel [expr {$middle_channel + $channel}]] \
-    {fill_aw* fill_w* fill_ar*} [format "top:%.3f-%.3f" $spine_west $spine_east] \
-    {fill_b* fill_r* clk_fabric rst_fabric_n} [format "top:%.3f-%.3f" $spine_west $spine_east] \
-    {tck tms tdi tdo test_mode scan_en scan_in* scan_out* rst_core_n} [format "bottom:%.3f-%.3f" $spine_west $spine_east]] {
-  lappend pin_regions [lsort -dictionary [lmap port [get_ports $ports] { get_full_name $port }]] $region
-}
 
 # cut rows around the slices, taps every 25 um
 set row_halo_x 1.08

@@ -33,3 +33,34 @@ set bump_pitch 50.0
 set bump_columns 7
 set bump_rows 9
 set bump_pad 20.0
+
+# pins
+# Host ports sit on the west edge at the middle channel, the fill port on the north edge at the
+# spine, test ports on the south edge. Pins on neighbouring tracks left the router no room for
+# their vias at the die's edge, so they stand two tracks apart. The pin placer keeps a group on
+# consecutive free slots of one layer, and the straps break every layer but M4 into runs of 5.4 um.
+# So only the host requests keep their order, on M4. The other ports take the free slots of both
+# layers of their edge in any order. The fill and test ports keep to the spine, since the slices
+# reach the north and south edges and leave no horizontal layer there.
+set slice [[ord::get_db] findMaster tpe_slice]
+set microns [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+set slice_width [expr {[$slice getWidth] / $microns}]
+set slice_height [expr {[$slice getHeight] / $microns}]
+set channel 10.26
+set spine 39.744
+set middle_channel [expr {$channel + 2 * $slice_height + $channel}]
+set host_edge [format "left:%.3f-%.3f" $middle_channel [expr {$middle_channel + $channel}]]
+set spine_north [format "top:%.3f-%.3f" $slice_width [expr {$slice_width + $spine}]]
+set spine_south [format "bottom:%.3f-%.3f" $slice_width [expr {$slice_width + $spine}]]
+
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set pin_min_tracks 2
+proc port_names {patterns} {
+  return [lsort -dictionary [lmap port [get_ports $patterns] { get_full_name $port }]]
+}
+set pin_groups [list [port_names {host_req_*}] $host_edge]
+set pin_regions [list \
+  [port_names {host_rsp_*}] $host_edge \
+  [port_names {fill_* clk_fabric rst_fabric_n}] $spine_north \
+  [port_names {tck tms tdi tdo test_mode scan_en scan_in* scan_out* rst_core_n}] $spine_south]

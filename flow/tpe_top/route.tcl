@@ -11,3 +11,5 @@ set layer_adjustments {M2-M7 0.25}
 # repair margins, as after the tree
 set setup_margin 5
 set hold_margin 10
+set slew_margin 20
+set cap_margin 10
