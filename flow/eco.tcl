@@ -35,11 +35,13 @@ if {[sta::worst_slack -max] < $eco_setup_margin} {
 }
 repair_timing -hold -hold_margin $eco_hold_margin
 
-# Shift mode frees scan_en, whose paths to the scan muxes get a hold repair of their own.
+# Shift mode frees scan_en, whose tree and paths to the scan muxes get a slew and hold repair of
+# their own.
 unset_case_analysis [get_ports scan_en]
 set SIGNOFF_MODE shift
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 set SIGNOFF_MODE func
 read_sdc $::env(SDC)
