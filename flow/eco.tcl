@@ -41,7 +41,12 @@ unset_case_analysis [get_ports scan_en]
 set SIGNOFF_MODE shift
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# test_mode is a constant in every mode, so its tree gets a slew repair with the case taken off.
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 repair_timing -hold -hold_margin $eco_hold_margin
 set SIGNOFF_MODE func
 read_sdc $::env(SDC)
