@@ -80,9 +80,20 @@ record of each run that decided something is in this folder.
      - 52
      - die 392.256 x 511.920 um
      - ``b754f97``
+   * - route-2
+     - top
+     - final, GDS
+     - +79.2
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - die 392.256 x 511.920 um
+     - ``88e854c``
 
 Records: ``depth_trial.rst`` (scoreboard depth), ``place-2.rst`` (first
 placement of both levels on the sized floorplan), ``signoff-slice-1.rst``
 (the routed slice under the whole sign-off), ``route-1.rst`` (the top's clock
 trunk and routing on the routed slice's views, timed by the flow on extracted
-wires), ``signoff-top-1.rst`` (the first whole sign-off run of the top).
+wires), ``signoff-top-1.rst`` (the first whole sign-off run of the top), ``route-2.rst``
+(the top's ports after the power grid, slew repair and the GDS merge).
