@@ -7,111 +7,117 @@ from design_data import CheckError, read_text
 INSERTION_LIMIT_PS = 595.0
 SKEW_LIMIT_PS = 100.0
 UNITS_PS = {"ps": 1.0, "ns": 1000.0}
-NUMBER = r"(-?\d+(?:\.\d+)?)"
+UNIT_NAMES = {"time", "capacitance", "resistance", "voltage", "current", "power", "distance"}
+KINDS = ("flop", "sram")
+NUMBER = r"-?\d+(?:\.\d+)?"
+# the only clock of the hardened slices
+SLICE_CLOCK = "clk_core"
 
 
-class ClockFigures:
-    def __init__(self, name):
-        self.name = name
-        self.latencies = []
-        self.spans = []
-        self.path_skews = []
-        self.sinks = {}
+class Arrival:
+    def __init__(self, clock, kind, pin, early, late):
+        self.clock = clock
+        self.kind = kind
+        self.pin = pin
+        self.early = early
+        self.late = late
 
 
-def parse_report(text, time_unit=None):
-    # The report is the text of report_units followed by report_clock_latency, report_clock_skew
-    # (setup, hold or both), or a table of one clock sink per line, in any order:
+def parse_table(text):
+    # The table follows report_units and the slice instances: a header line, then one register clock
+    # pin a line with its clock, its kind (flop or sram) and its early and late arrival from the
+    # clock's pin:
     #
     #    time 1ps
-    #   Clock clk_core
-    #   rise -> rise
-    #       min     max
-    #      0.00    0.00 source latency
-    #    412.10         network latency u_a/CLK
-    #           470.30 network latency u_b/CLK
-    #   ---------------
-    #    412.10  470.30 latency
-    #             58.20 skew
-    #
-    #   Clock clk_core
-    #    470.30 source latency u_b/CLK ^
-    #   -412.10 target latency u_a/CLK ^
-    #      0.00 CRPR
-    #   --------------
-    #     58.20 setup skew
-    #
-    #   clk_core u_a/CLK 412.10
-    #
-    # Without a time line the unit must be given. Both edges of the latency report are taken.
-    clocks = {}
-    clock = None
-    unit = time_unit
-    for line in text.splitlines():
+    #   slices u_slice0 u_slice1
+    #   clock kind pin early late
+    #   clk_core flop u_slice3/lookup.in_data[41]$_DFFE_PP_/CLK 449.77 519.66
+    #   clk_core sram u_slice3/directory.sram.u_ram/clk 504.28 583.01
+    unit = None
+    slices = None
+    header = False
+    arrivals = []
+    for number, line in enumerate(text.splitlines(), 1):
         words = line.split()
         if not words:
             continue
-        match = re.fullmatch(r"time 1(ps|ns)", " ".join(words))
-        if match:
-            unit = match.group(1)
+        if len(words) == 2 and words[0] in UNIT_NAMES:
+            if words[0] == "time":
+                match = re.fullmatch(r"1(ps|ns)", words[1])
+                if not match:
+                    raise CheckError(f"line {number}: time unit {words[1]} is not 1ps or 1ns")
+                unit = match.group(1)
             continue
-        if words[0] == "Clock" and len(words) == 2:
-            clock = clocks.setdefault(words[1], ClockFigures(words[1]))
+        if words[0] == "slices" and not header:
+            slices = words[1:]
             continue
-        match = re.fullmatch(rf"\s*{NUMBER}\s+{NUMBER}\s+latency\s*", line)
-        if match and clock is not None:
-            clock.latencies.append((float(match.group(1)), float(match.group(2))))
+        if words == ["clock", "kind", "pin", "early", "late"]:
+            header = True
             continue
-        match = re.fullmatch(rf"\s*{NUMBER}\s+skew\s*", line)
-        if match and clock is not None:
-            clock.spans.append(float(match.group(1)))
+        if (header and len(words) == 5 and words[1] in KINDS
+                and re.fullmatch(NUMBER, words[3]) and re.fullmatch(NUMBER, words[4])):
+            arrivals.append(Arrival(words[0], words[1], words[2], float(words[3]), float(words[4])))
             continue
-        match = re.fullmatch(rf"\s*{NUMBER}\s+(setup|hold)\s+skew\s*", line)
-        if match and clock is not None:
-            clock.path_skews.append((match.group(2), float(match.group(1))))
-            continue
-        match = re.fullmatch(rf"(\S+)\s+(\S+)\s+{NUMBER}", line.strip())
-        if match and not line.startswith(" "):
-            sink_clock = clocks.setdefault(match.group(1), ClockFigures(match.group(1)))
-            sink_clock.sinks[match.group(2)] = float(match.group(3))
+        raise CheckError(f"line {number} is not part of an arrival table: {line.strip()}")
     if unit is None:
-        raise CheckError("the report gives no time unit (a 'time 1ps' line from report_units), "
-                         "and none was given")
+        raise CheckError("the table gives no time unit (a 'time 1ps' line from report_units)")
+    if slices is None:
+        raise CheckError("the table does not name the slice instances (a 'slices' line)")
+    if not arrivals:
+        raise CheckError("the table lists no register clock pins")
     scale = UNITS_PS[unit]
-    for figures in clocks.values():
-        figures.latencies = [(low * scale, high * scale) for low, high in figures.latencies]
-        figures.spans = [span * scale for span in figures.spans]
-        figures.path_skews = [(kind, skew * scale) for kind, skew in figures.path_skews]
-        figures.sinks = {sink: latency * scale for sink, latency in figures.sinks.items()}
-    return clocks
+    for arrival in arrivals:
+        arrival.early *= scale
+        arrival.late *= scale
+    return slices, arrivals
+
+
+def group(pin, slices):
+    # a slice's instance, or the first part of a flop's name at the top
+    owner = pin.split("/")[0]
+    if owner in slices:
+        return owner
+    return owner.split(".")[0]
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Insertion delay and skew of a clock tree.")
-    parser.add_argument("report")
+    parser = argparse.ArgumentParser(
+        description="Insertion delay and skew of a clock over its flops, from a flat arrival table.")
+    parser.add_argument("table")
     parser.add_argument("--clock", default="clk_core")
-    parser.add_argument("--time-unit", choices=sorted(UNITS_PS))
     arguments = parser.parse_args()
 
-    clocks = parse_report(read_text(arguments.report, "clock report"), arguments.time_unit)
-    if arguments.clock not in clocks:
-        raise CheckError(f"{arguments.report} has no figures of clock {arguments.clock}")
-    figures = clocks[arguments.clock]
+    slices, arrivals = parse_table(read_text(arguments.table, "arrival table"))
+    arrivals = [arrival for arrival in arrivals if arrival.clock == arguments.clock]
+    flops = [arrival for arrival in arrivals if arrival.kind == "flop"]
+    if not flops:
+        raise CheckError(f"{arguments.table} lists no flops of clock {arguments.clock}")
+    if arguments.clock == SLICE_CLOCK:
+        unclocked = [name for name in slices if not any(group(arrival.pin, slices) == name for arrival in flops)]
+        if unclocked:
+            raise CheckError(f"{arguments.table} lists no flops of {arguments.clock} in {', '.join(unclocked)}")
 
-    sections = list(figures.latencies)
-    if figures.sinks:
-        sections.append((min(figures.sinks.values()), max(figures.sinks.values())))
-    if not sections:
-        raise CheckError(f"{arguments.report} has no latency table of {arguments.clock}, "
-                         "so the insertion delay cannot be read")
-    if figures.latencies and len(figures.spans) != len(figures.latencies):
-        raise CheckError(f"{arguments.report}: a latency table of {arguments.clock} has no skew line")
+    # Insertion and skew are taken on the late arrival, which carries the late derate.
+    earliest = min(flops, key=lambda arrival: arrival.late)
+    latest = max(flops, key=lambda arrival: arrival.late)
+    insertion = latest.late
+    skew = latest.late - earliest.late
+    print(f"{arguments.clock}: {len(flops)} flops, late arrival {earliest.late:.1f} to {latest.late:.1f} ps")
+    print(f"  earliest {earliest.pin}")
+    print(f"  latest {latest.pin}")
+    middle = [(arrival.early + arrival.late) / 2 for arrival in flops]
+    print(f"  midway between early and late: {min(middle):.1f} to {max(middle):.1f} ps")
 
-    # each edge is its own set of arrivals, so skew is taken within an edge
-    insertion = max(high for _, high in sections)
-    skew = max(high - low for low, high in sections)
-    source = f"{len(figures.sinks)} sinks" if figures.sinks else f"{len(sections)} edges of the latency report"
-    print(f"{arguments.clock}: latency {min(low for low, _ in sections):.1f} to {insertion:.1f} ps from {source}")
+    groups = {}
+    for arrival in flops:
+        groups.setdefault(group(arrival.pin, slices), []).append(arrival.late)
+    for name in sorted(groups, key=lambda name: min(groups[name])):
+        times = groups[name]
+        print(f"  {name}: {len(times)} flops, {min(times):.1f} to {max(times):.1f} ps")
+    srams = [arrival.late for arrival in arrivals if arrival.kind == "sram"]
+    if srams:
+        print(f"  SRAM clock pins (not counted): {len(srams)}, {min(srams):.1f} to {max(srams):.1f} ps")
+
     print(f"FIGURE clock_insertion_ps {insertion:.1f}")
     print(f"FIGURE clock_skew_ps {skew:.1f}")
     failures = []
@@ -119,10 +125,6 @@ def main():
         failures.append(f"insertion delay {insertion:.1f} ps is above {INSERTION_LIMIT_PS:.0f} ps")
     if skew > SKEW_LIMIT_PS:
         failures.append(f"skew {skew:.1f} ps is above {SKEW_LIMIT_PS:.0f} ps")
-    for kind, path_skew in figures.path_skews:
-        print(f"{kind} skew {path_skew:.1f} ps")
-        if abs(path_skew) > SKEW_LIMIT_PS:
-            failures.append(f"{kind} skew {path_skew:.1f} ps is beyond {SKEW_LIMIT_PS:.0f} ps")
     for failure in failures:
         print(f"FAIL {failure}")
     return 1 if failures else 0

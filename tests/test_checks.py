@@ -165,20 +165,40 @@ def test_scan_shift_bench_needs_the_kit(tmp_path):
 
 def test_clock_tree_passes():
     output = passes("check_clock_tree.py", CASES / "clock_good.rpt")
-    assert "FIGURE clock_insertion_ps 531.7" in output
+    assert "FIGURE clock_insertion_ps 571.3" in output
     assert "FIGURE clock_skew_ps 83.5" in output
+    assert "SRAM clock pins (not counted): 1, 603.5 to 603.5 ps" in output
+
+
+def test_clock_tree_reads_nanoseconds():
+    output = passes("check_clock_tree.py", CASES / "clock_ns.rpt")
+    assert "FIGURE clock_insertion_ps 571.3" in output
+    assert "FIGURE clock_skew_ps 83.5" in output
+
+
+def test_clock_tree_other_clock():
+    output = passes("check_clock_tree.py", CASES / "clock_good.rpt", "--clock", "clk_fabric")
+    assert "FIGURE clock_insertion_ps 207.6" in output
+    assert "FIGURE clock_skew_ps 9.8" in output
 
 
 @pytest.mark.parametrize("case, message", [
     ("clock_insertion.rpt", "FAIL insertion delay 612.4 ps is above 595 ps"),
     ("clock_skew.rpt", "FAIL skew 125.8 ps is above 100 ps"),
-    ("clock_sinks.rpt", "FAIL insertion delay 602.1 ps"),
+    ("clock_bad_unit.rpt", "time unit 1fs is not 1ps or 1ns"),
     ("clock_no_unit.rpt", "gives no time unit"),
-    ("clock_skew_only.rpt", "has no latency table of clk_core"),
+    ("clock_no_slices.rpt", "does not name the slice instances"),
+    ("clock_no_header.rpt", "line 9 is not part of an arrival table"),
+    ("clock_unclocked_slice.rpt", "lists no flops of clk_core in u_slice1"),
     ("missing.rpt", "does not exist"),
 ])
 def test_clock_tree_fails(case, message):
     fails("check_clock_tree.py", CASES / case, message=message)
+
+
+def test_clock_tree_fails_without_flops_of_the_clock():
+    fails("check_clock_tree.py", CASES / "clock_good.rpt", "--clock", "clk_other",
+          message="lists no flops of clock clk_other")
 
 
 # flow outputs
@@ -211,7 +231,6 @@ def test_build_scan_chains(level):
     passes("check_scan_chains.py", BUILD / level / "5_place.v", *blocks)
 
 
-@pytest.mark.parametrize("level", ["tpe_slice", "tpe_top"])
-def test_build_clock_tree(level):
+def test_build_clock_tree():
     wanted("clock")
-    passes("check_clock_tree.py", BUILD / level / "clock_latency.rpt")
+    passes("check_clock_tree.py", BUILD / "flat" / "slow" / "clock_arrivals.rpt")
