@@ -205,3 +205,41 @@ $(BUILD_DIR)/%/8_final.png: $(BUILD_DIR)/%/8_final.def flow/image.tcl
 	LEVEL=$* RESULTS=$(BUILD_DIR)/$* TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS) $(call block_lefs,$*)' \
 	IMAGE_RESOLUTION=$($*_IMAGE_RESOLUTION) IMAGE_STAGE=8_final \
 	$(RUN_VIEWER) flow/image.tcl > $(@D)/8_final.image.log 2>&1
+
+# flat timing of both levels
+# The final netlists and parasitics are copied first, so that a rerun of either level's layout
+# leaves the sessions with one consistent set. Each corner is timed in a session of its own.
+FLAT_DIR = $(BUILD_DIR)/flat
+FLAT_THREADS ?= 2
+flat_libs_slow = $(SLOW_LIBS)
+flat_libs_fast = $(FAST_LIBS)
+flat_inputs = $(addprefix $(FLAT_DIR)/,tpe_top.v tpe_slice.v tpe_top.spef tpe_slice.spef)
+$(FLAT_DIR)/tpe_top.spef: private THREADS = $(FLAT_THREADS)
+$(FLAT_DIR)/%/timing.rpt $(FLAT_DIR)/%/clock_arrivals.rpt: private THREADS = $(FLAT_THREADS)
+
+.PHONY: flat-timing flat-clock-tree
+
+$(FLAT_DIR)/tpe_top.v $(FLAT_DIR)/tpe_slice.v: $(FLAT_DIR)/%.v: $(BUILD_DIR)/%/8_final.v
+	mkdir -p $(@D)
+	cp -p $< $@
+$(FLAT_DIR)/tpe_top.odb: $(BUILD_DIR)/tpe_top/8_final.odb
+	mkdir -p $(@D)
+	cp -p $< $@
+$(FLAT_DIR)/tpe_slice.spef: $(BUILD_DIR)/tpe_slice/9_views/tpe_slice.spef
+	mkdir -p $(@D)
+	cp -p $< $@
+
+$(FLAT_DIR)/tpe_top.spef: $(FLAT_DIR)/tpe_top.odb flow/flat_extract.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) ODB=$< SPEF=$@ \
+	  $(RUN_LAYOUT) flow/flat_extract.tcl > $(FLAT_DIR)/extract.log 2>&1
+
+$(FLAT_DIR)/%/timing.rpt $(FLAT_DIR)/%/clock_arrivals.rpt: $(flat_inputs) constraints/tpe_top.sdc flow/flat_timing.tcl flow/flat_clock.tcl
+	mkdir -p $(FLAT_DIR)/$*
+	CORNER=$* FLAT=$(FLAT_DIR) SDC=constraints/tpe_top.sdc SIGNOFF_MODE=func THREADS=$(THREADS) \
+	  LIBS='$(flat_libs_$*)' $(RUN_LAYOUT) flow/flat_timing.tcl > $(FLAT_DIR)/$*/timing.log 2>&1
+
+flat-timing: $(FLAT_DIR)/slow/timing.rpt $(FLAT_DIR)/fast/timing.rpt
+	$(PYTHON) tests/check_flat_timing.py $^
+
+flat-clock-tree: $(FLAT_DIR)/slow/clock_arrivals.rpt
+	$(PYTHON) tests/check_clock_tree.py $<

@@ -201,9 +201,40 @@ def test_clock_tree_fails_without_flops_of_the_clock():
           message="lists no flops of clock clk_other")
 
 
+# flat timing
+
+def test_flat_timing_passes():
+    output = passes("check_flat_timing.py", CASES / "flat_slow.rpt", CASES / "flat_fast.rpt")
+    assert "FIGURE flat_setup_slack_ps_slow 29.0" in output
+    assert "FIGURE flat_hold_slack_ps_fast 15.2" in output
+    assert "u_slice1: in setup 368.0 (top side 318.3 of 550)" in output
+
+
+@pytest.mark.parametrize("case, message", [
+    ("flat_bad_unit.rpt", "time unit 1fs is not 1ps or 1ns"),
+    ("flat_no_unit.rpt", "gives no time unit"),
+    ("flat_missing_section.rpt", "has no hold TNS, hold paths u_slice1.out"),
+    ("flat_truncated.rpt", "line 23 is not part of a flat timing report"),
+    ("flat_negative.rpt", "FAIL fast hold slack -12.2 ps, TNS -12.2 ps"),
+    ("flat_negative_path.rpt", "FAIL fast setup u_slice1.in -4.3 ps"),
+    ("flat_unannotated.rpt", "FAIL fast: 2 drivers with loads have no parasitics"),
+    ("flat_partial.rpt", "FAIL fast: 1 drivers have parasitics on part of their nets only"),
+    ("flat_ideal_clock.rpt", "FAIL fast: clock clk_fabric is ideal"),
+    ("flat_slice_reference.rpt", "port delays of clk_core count from u_slice1/"),
+    ("flat_slow.rpt", "corner slow is reported twice"),
+    ("missing.rpt", "does not exist"),
+])
+def test_flat_timing_fails(case, message):
+    fails("check_flat_timing.py", CASES / "flat_slow.rpt", CASES / case, message=message)
+
+
+def test_flat_timing_needs_every_corner():
+    fails("check_flat_timing.py", CASES / "flat_slow.rpt", message="no report of corner fast")
+
+
 # flow outputs
-# These run on the build folder only when CHECK_BUILD names them (floorplan, cells, scan, clock or
-# all), since CI reaches them at different stages. A named check fails when its input is missing.
+# These run on the build folder only when CHECK_BUILD names them (floorplan, cells, scan, clock, flat
+# or all), since CI reaches them at different stages. A named check fails when its input is missing.
 
 def wanted(check):
     names = os.environ.get("CHECK_BUILD", "").split(",")
@@ -234,3 +265,8 @@ def test_build_scan_chains(level):
 def test_build_clock_tree():
     wanted("clock")
     passes("check_clock_tree.py", BUILD / "flat" / "slow" / "clock_arrivals.rpt")
+
+
+def test_build_flat_timing():
+    wanted("flat")
+    passes("check_flat_timing.py", BUILD / "flat" / "slow" / "timing.rpt", BUILD / "flat" / "fast" / "timing.rpt")
