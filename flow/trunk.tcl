@@ -144,7 +144,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
   foreach {row tap pin} $taps {
     dict set arrivals $row [expr {[clock_arrival [[$pin getInst] getName]/[[$pin getMTerm] getName]] + $block_clock_latency}]
   }
-  set registers [register_arrival $trunk_clock]
+  set registers [expr {[register_arrival $trunk_clock] - $register_clock_offset}]
   if {$pass == 0} {
     set target [tcl::mathfunc::max $registers {*}[dict values $arrivals]]
   }
@@ -166,7 +166,8 @@ set arrivals {}
 foreach {row tap pin} $taps {
   lappend arrivals [format %.1f [expr {[clock_arrival [[$pin getInst] getName]/[[$pin getMTerm] getName]] + $block_clock_latency}]]
 }
-puts [format "clock balance: registers %.1f ps, block rows %s" [register_arrival $trunk_clock] [join $arrivals " "]]
+puts [format "clock balance: registers %.1f ps, block rows %s" \
+  [expr {[register_arrival $trunk_clock] - $register_clock_offset}] [join $arrivals " "]]
 
 foreach name $trunk_cells {
   set_dont_touch [get_cells $name]
