@@ -90,10 +90,21 @@ record of each run that decided something is in this folder.
      - 0
      - die 392.256 x 511.920 um
      - ``88e854c``
+   * - route-3
+     - top
+     - final, GDS
+     - +30.6
+     - 0
+     - +15.3
+     - 0
+     - 0
+     - die 392.256 x 511.920 um
+     - ``659d157``
 
 Records: ``depth_trial.rst`` (scoreboard depth), ``place-2.rst`` (first
 placement of both levels on the sized floorplan), ``signoff-slice-1.rst``
 (the routed slice under the whole sign-off), ``route-1.rst`` (the top's clock
 trunk and routing on the routed slice's views, timed by the flow on extracted
 wires), ``signoff-top-1.rst`` (the first whole sign-off run of the top), ``route-2.rst``
-(the top's ports after the power grid, slew repair and the GDS merge).
+(the top's ports after the power grid, slew repair and the GDS merge), ``flat-1.rst``
+(both levels timed flat, and the top's register clock aimed later, which gave route-3).
