@@ -100,6 +100,16 @@ record of each run that decided something is in this folder.
      - 0
      - die 392.256 x 511.920 um
      - ``659d157``
+   * - signoff-slice-2
+     - slice
+     - routed, GDS, whole sign-off
+     - +38.1
+     - 0
+     - +16.8 (FF)
+     - 0
+     - 0
+     - die 176.256 x 117.720 um, 55.2%
+     - ``659d157``
 
 Records: ``depth_trial.rst`` (scoreboard depth), ``place-2.rst`` (first
 placement of both levels on the sized floorplan), ``signoff-slice-1.rst``
@@ -107,4 +117,5 @@ placement of both levels on the sized floorplan), ``signoff-slice-1.rst``
 trunk and routing on the routed slice's views, timed by the flow on extracted
 wires), ``signoff-top-1.rst`` (the first whole sign-off run of the top), ``route-2.rst``
 (the top's ports after the power grid, slew repair and the GDS merge), ``flat-1.rst``
-(both levels timed flat, and the top's register clock aimed later, which gave route-3).
+(both levels timed flat, and the top's register clock aimed later, which gave route-3),
+``signoff-slice-2.rst`` (the slice's second whole sign-off run, after the slew repair).
