@@ -1163,11 +1163,19 @@ below are named by their ``test=`` argument.
 
 In a four-state simulator every run starts from unknown flop values and fails
 if a control output is unknown after reset. The project's own checks cover what
-the sign-off command does not: clock insertion and skew, the SLVT and
-gated-flop shares, the floorplan (utilization, keep-outs, pin sides, macro
-orientation, routing layers, chains) and a scan shift simulation through all
-chains. Flat timing across the hierarchy and the idle and quarter power ratios
-have no check yet.
+the sign-off command does not: flat timing of both levels at SS and FF with each
+slice instance on its own parasitics, clock insertion and skew over every flop
+of both levels, the SLVT and gated-flop shares, the floorplan (utilization,
+keep-outs, pin sides, macro orientation, routing layers, chains), a scan shift
+simulation through all chains, and the idle and quarter-load power ratios from
+the bench's runs on the final netlists.
+
+The TAP has no TRST, so in a four-state simulation of the synthesized netlist
+its state stays unknown, and ``tdo`` with it, because the gates of the
+next-state logic do not resolve an unknown state. A proof on the RTL shows that
+``tdo`` is 0 from the first falling edge of ``tck`` after a rising edge with
+TMS high, from any register state, and the equivalence check holds the netlist
+to the RTL.
 
 RTL freeze
 ==========
