@@ -109,7 +109,9 @@ Closed
      - serious
      - ``wake`` comes from a balanced station register and the enable is
        timed as a gating check.
-     - clock insertion and skew check. Flat timing is not covered yet.
+     - flat clock insertion and skew check (54.4 ps over every flop of
+       both levels in ``flat-1``) and flat timing of both levels, in which
+       the gating checks are met
    * - R10
      - With SRAM clocks gated, Liberty gives about 15 mW for all macros at
        full load against 138 mW from the estimates, so the IR run is too
