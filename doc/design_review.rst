@@ -307,5 +307,8 @@ Open
      - BIST is started with the request port idle. Credits held when a run
        starts stay valid, so a request already in a slice waits through the
        run and the sweep and is answered ERROR from the cleared directory.
-       This is specified but has no bench case.
-     - not covered yet
+       A start edge that arrives during a sweep is kept, and its run starts
+       when the sweep ends.
+     - ``bist`` (a run started with hits held in a slice behind held
+       responses, at least one answered ERROR, and a start edge written in
+       the sweep after a core reset)
