@@ -280,30 +280,10 @@ Closed
      - No fix. Such an answer breaks the AXI protocol, and the interface
        states that its effect is undefined.
      - none (outside the protocol)
-   * - D5
-     - BIST_STATUS is captured in the first ``tck`` cycle in which a slice's
-       synchronized done bit is 1, and showed the previous run's fail bits.
-     - minor
-     - The done and fail bits that the TAP captures load on the same ``tck``
-       edge from held data.
-     - ``bist`` (every capture, one of them in the first cycle of done)
-
-Open
-====
-
-.. list-table::
-   :header-rows: 1
-   :widths: 5 33 8 32 22
-
-   * - Row
-     - Failing case
-     - Severity
-     - Intended rule, and what is built
-     - Covered by
    * - D4
      - BIST is started while the top holds credits, or a start edge arrives
        during a sweep.
-     - minor, open
+     - minor
      - BIST is started with the request port idle. Credits held when a run
        starts stay valid, so a request already in a slice waits through the
        run and the sweep and is answered ERROR from the cleared directory.
@@ -312,3 +292,12 @@ Open
      - ``bist`` (a run started with hits held in a slice behind held
        responses, at least one answered ERROR, and a start edge written in
        the sweep after a core reset)
+   * - D5
+     - BIST_STATUS is captured in the first ``tck`` cycle in which a slice's
+       synchronized done bit is 1, and showed the previous run's fail bits.
+     - minor
+     - The done and fail bits that the TAP captures load on the same ``tck``
+       edge from held data.
+     - ``bist`` (every capture, one of them in the first cycle of done)
+
+No row is open.
