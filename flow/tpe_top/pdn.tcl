@@ -8,11 +8,13 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # upper mesh
-# M7 straps every 10.8 um cross the slices' M6 pins. M8 and M9 carry the supply from the bumps
-# with 1.6 um straps every 10 um, so each 20 um pad covers two straps of its net.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
+# M7 straps every 5.4 um cross the slices' M6 pins. Most of the top's drop lay along those pins
+# between crossings, so the straps are twice as many and about half as wide, which keeps their share of
+# the M7 tracks. M8 and M9 carry the supply from the bumps with 1.5 um straps every 5 um, at the
+# 1.0 um spacing of wide metal, so each 20 um pad covers four straps of its net.
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 2.5
+add_pdn_stripe -grid core -layer M9 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 2.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
