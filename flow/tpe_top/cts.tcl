@@ -23,10 +23,10 @@ set delay_buffer BUFx2_ASAP7_75t_R
 # (197 and 248 ps), which the registers of the top are balanced to.
 set block_clock_latency 222.0
 
-# The registers' own tree is about 50 ps faster once routed on its wide wires than the placement
-# estimate makes it, against the slices' rows, so the balance aims this much later (flat arrivals at
-# SS on the routed levels: registers 496 ps against the slices' 550 ps mean).
-set register_clock_offset 50.0
+# The registers' own tree runs faster once routed than the placement estimate makes it, against
+# the slices' rows, so the balance aims this much later. With the grid of 5.4 um M7 straps the
+# routed registers land near the slices' mean arrival at 30 ps (flat arrivals at SS).
+set register_clock_offset 30.0
 
 # repair margins
 set setup_margin 10
