@@ -110,6 +110,16 @@ record of each run that decided something is in this folder.
      - 0
      - die 176.256 x 117.720 um, 55.2%
      - ``659d157``
+   * - signoff-slice-3
+     - slice
+     - whole sign-off, SIGNOFF PASS
+     - +38.1
+     - 0
+     - +16.8 (FF)
+     - 0
+     - 0
+     - die 176.256 x 117.720 um, 55.2%
+     - ``86d7f4c``
 
 Records: ``depth_trial.rst`` (scoreboard depth), ``place-2.rst`` (first
 placement of both levels on the sized floorplan), ``signoff-slice-1.rst``
@@ -118,4 +128,5 @@ trunk and routing on the routed slice's views, timed by the flow on extracted
 wires), ``signoff-top-1.rst`` (the first whole sign-off run of the top), ``route-2.rst``
 (the top's ports after the power grid, slew repair and the GDS merge), ``flat-1.rst``
 (both levels timed flat, and the top's register clock aimed later, which gave route-3),
-``signoff-slice-2.rst`` (the slice's second whole sign-off run, after the slew repair).
+``signoff-slice-2.rst`` (the slice's second whole sign-off run, after the slew repair),
+``signoff-slice-3.rst`` (the slice signed off).
