@@ -120,6 +120,16 @@ record of each run that decided something is in this folder.
      - 0
      - die 176.256 x 117.720 um, 55.2%
      - ``86d7f4c``
+   * - route-4
+     - top
+     - final, GDS
+     - +65.5
+     - 0
+     - +14.4
+     - 0
+     - 0
+     - die 392.256 x 511.920 um
+     - ``60d44c9``
 
 Records: ``depth_trial.rst`` (scoreboard depth), ``place-2.rst`` (first
 placement of both levels on the sized floorplan), ``signoff-slice-1.rst``
@@ -129,4 +139,5 @@ wires), ``signoff-top-1.rst`` (the first whole sign-off run of the top), ``route
 (the top's ports after the power grid, slew repair and the GDS merge), ``flat-1.rst``
 (both levels timed flat, and the top's register clock aimed later, which gave route-3),
 ``signoff-slice-2.rst`` (the slice's second whole sign-off run, after the slew repair),
-``signoff-slice-3.rst`` (the slice signed off).
+``signoff-slice-3.rst`` (the slice signed off), ``route-4.rst`` (the top's grid for the
+static drop).
