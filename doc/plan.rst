@@ -1066,7 +1066,7 @@ drop lies along the slices' M6 pins between the crossings of the top's M7
 straps, and then in the M8 and M9 meshes. The top's M7 straps therefore run
 every 5.4 um (0.288 um wide), and its M8 and M9 straps every 5 um (1.5 um
 wide), so that each bump's pad covers four straps of its net. As built, the
-top's drop at 1.25 times full load is 1.26% on VDD and 0.83% on VSS, and the
+top's drop at full-load power is 1.26% on VDD and 0.83% on VSS, and the
 slice's 0.43%.
 
 Timing budgets

@@ -2,7 +2,7 @@ route-4: the top's grid for the static drop
 ===========================================
 
 The first drop analysis of the top with activity (partial run ``top-ir`` on ``route-3``) gave
-2.18% on VDD at 1.25 times full load, against the specification's 1.9% for the top::
+2.18% on VDD at full-load power, against the specification's 1.9% for the top::
 
     fail drop/VDD: 2.182 % (at most 1.9), 15.3 mV at u_slice7 (304.128, 452.853)
 
@@ -45,7 +45,7 @@ one delay buffer fewer at the root of the registers' tree.
    * - Top
      - route-3 (``659d157``)
      - route-4 (``60d44c9``)
-   * - static drop at 1.25 times full load, VDD and VSS
+   * - static drop at full-load power, VDD and VSS
      - 2.18%, not run
      - 1.26%, 0.83%
    * - flow setup and hold WNS (ps)

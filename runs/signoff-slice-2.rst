@@ -30,7 +30,7 @@ but the mutant score, so the verdict is SIGNOFF OPEN with the mutant row of ``si
      - part of 100 flat
      - 17
      - 17
-   * - static IR drop at 1.25 times full load
+   * - static IR drop at full-load power
      - 0.5%
      - 0.433%
      - 0.433%

@@ -24,7 +24,7 @@ check passed::
    * - clock skew of the slice (ps)
      - part of 100 flat
      - 17
-   * - static IR drop at 1.25 times full load
+   * - static IR drop at full-load power
      - 0.5%
      - 0.433%
    * - router violations, DRC markers beyond the stock rules, LVS
