@@ -7,7 +7,8 @@ include tools/verify.mk
 include model/model.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all test ci checks model-tests bench signoff signoff-slice signoff-top early clean
+.PHONY: all test ci checks model-tests bench signoff signoff-slice signoff-top early clean own-checks cells-check \
+  floorplan-check power-ratio tap-proof
 
 all: tpe_slice-place tpe_top-place
 
@@ -28,12 +29,33 @@ early: tpe_slice-place tpe_top-place
 	signoff run signoff/tpe_slice.toml --early $(BUILD_DIR)/tpe_slice/5_place.def --out $(BUILD_DIR)/signoff/early-slice
 	signoff run signoff/tpe_top.toml --early $(BUILD_DIR)/tpe_top/5_place.def --out $(BUILD_DIR)/signoff/early-top
 
-# whole sign-off, slice first
-signoff: signoff-slice signoff-top
-signoff-slice:
+# whole sign-off, slice first, then the project's own checks
+signoff: signoff-slice signoff-top own-checks
+signoff-slice: tpe_slice-final tpe_slice-views
 	signoff run signoff/tpe_slice.toml
-signoff-top: signoff-slice
+signoff-top: signoff-slice tpe_top-final
 	signoff run signoff/tpe_top.toml
+
+# the project's own checks of what the sign-off command does not measure
+own-checks: flat-timing flat-clock-tree cells-check floorplan-check scan-shift-tpe_slice scan-shift-tpe_top \
+  reset-x-tpe_top tap-proof power-ratio
+
+cells-check: tpe_top-final
+	$(PYTHON) tests/check_cells.py $(BUILD_DIR)/tpe_slice/8_final.v --top tpe_slice
+	$(PYTHON) tests/check_cells.py $(BUILD_DIR)/tpe_top/8_final.v --top tpe_top --block tpe_slice=$(BUILD_DIR)/tpe_slice/8_final.v
+
+floorplan-check: tpe_top-place
+	$(PYTHON) tests/check_floorplan.py tpe_slice $(BUILD_DIR)/tpe_slice/5_place.def
+	$(PYTHON) tests/check_floorplan.py tpe_top $(BUILD_DIR)/tpe_top/5_place.def
+
+tap-proof:
+	$(PYTHON) -m pytest -q tests/test_tap_proof.py
+
+POWER_THREADS ?= 4
+power-ratio: tpe_top-final $(BUILD_DIR)/flat/tpe_top.spef
+	$(PYTHON) tests/check_power_ratio.py --top $(BUILD_DIR)/tpe_top/8_final.v --slice $(BUILD_DIR)/tpe_slice/8_final.v \
+	  --top-spef $(BUILD_DIR)/flat/tpe_top.spef --slice-spef $(BUILD_DIR)/tpe_slice/9_views/tpe_slice.spef \
+	  --out $(BUILD_DIR)/power/final --threads $(POWER_THREADS)
 
 clean:
 	rm -rf $(BUILD_DIR)/*
