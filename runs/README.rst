@@ -130,6 +130,16 @@ record of each run that decided something is in this folder.
      - 0
      - die 392.256 x 511.920 um
      - ``60d44c9``
+   * - signoff-top-3
+     - top
+     - whole sign-off, all design checks pass, record missing
+     - +48.9
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - die 392.256 x 511.920 um
+     - ``c63cc5a``
 
 Records: ``depth_trial.rst`` (scoreboard depth), ``place-2.rst`` (first
 placement of both levels on the sized floorplan), ``signoff-slice-1.rst``
@@ -140,4 +150,4 @@ wires), ``signoff-top-1.rst`` (the first whole sign-off run of the top), ``route
 (both levels timed flat, and the top's register clock aimed later, which gave route-3),
 ``signoff-slice-2.rst`` (the slice's second whole sign-off run, after the slew repair),
 ``signoff-slice-3.rst`` (the slice signed off), ``route-4.rst`` (the top's grid for the
-static drop).
+static drop), ``signoff-top-3.rst`` (the top's whole sign-off run on route-4).
