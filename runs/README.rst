@@ -150,4 +150,5 @@ wires), ``signoff-top-1.rst`` (the first whole sign-off run of the top), ``route
 (both levels timed flat, and the top's register clock aimed later, which gave route-3),
 ``signoff-slice-2.rst`` (the slice's second whole sign-off run, after the slew repair),
 ``signoff-slice-3.rst`` (the slice signed off), ``route-4.rst`` (the top's grid for the
-static drop), ``signoff-top-3.rst`` (the top's whole sign-off run on route-4).
+static drop), ``signoff-top-3.rst`` (the top's whole sign-off run on route-4), ``power-1.rst``
+(idle and quarter-load power on the final netlists).
