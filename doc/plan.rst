@@ -1145,7 +1145,10 @@ below are named by their ``test=`` argument.
      - on one extent: read, unmap, write and read of mappings outside the
        pools, W-U-W, W-R, four first writes, U-W, U-U-W, a second access at
        each distance from 0 to 31 cycles, an unmap while the map write waits
-       for B, random requests to two extents of one set
+       for B, random requests to two extents of one set, four installs into a
+       full set after an attached read, which take the ways in turn, and a
+       map write whose B returns during a long replay, followed by exactly
+       one more
    * - ``config``
      - each configure kind, a low-water record, directory and pool base
        changes among requests, reserved bits set, read-only, invalid and
@@ -1153,18 +1156,23 @@ below are named by their ``test=`` argument.
        fresh pool bases, directory changes among random traffic
    * - ``scoreboard_full``
      - 40 requests to one extent, a miss burst into one slice, hits beside
-       waiting misses
+       waiting misses, hits to one slice with responses held off, misses
+       asked for again while their entries wait on a slow fetch
    * - ``pool_empty``
      - a pool run dry in one slice, one free bit in every fourth word,
        releases among allocations, a threshold write that puts a pool below,
-       free counts checked through the low-water status records
+       free counts checked through the low-water status records, a full
+       word given back one bit at a time and emptied by one allocation
    * - ``fill_errors``
      - RRESP errors, repeated BRESP errors, responses returned in any order,
        ready withheld on each fill channel
    * - ``bist``
      - IDCODE, BYPASS and an unused instruction, two BIST runs through the
        TAP with the ports idle, a core reset and a Test-Logic-Reset with the
-       start level high, each followed by traffic that must not be disturbed
+       start level high, each followed by traffic that must not be disturbed,
+       a run started while hits wait in a slice behind held responses, at
+       least one of which must be answered ERROR, and a start edge written
+       during the sweep after a core reset
 
 In a four-state simulator every run starts from unknown flop values and fails
 if a control output is unknown after reset. The project's own checks cover what
