@@ -140,6 +140,16 @@ record of each run that decided something is in this folder.
      - 0
      - die 392.256 x 511.920 um
      - ``c63cc5a``
+   * - signoff-top-4
+     - top
+     - whole sign-off with the record, SIGNOFF PASS
+     - +48.9
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - die 392.256 x 511.920 um
+     - ``728d817``
 
 Records: ``depth_trial.rst`` (scoreboard depth), ``place-2.rst`` (first
 placement of both levels on the sized floorplan), ``signoff-slice-1.rst``
@@ -150,5 +160,10 @@ wires), ``signoff-top-1.rst`` (the first whole sign-off run of the top), ``route
 (both levels timed flat, and the top's register clock aimed later, which gave route-3),
 ``signoff-slice-2.rst`` (the slice's second whole sign-off run, after the slew repair),
 ``signoff-slice-3.rst`` (the slice signed off), ``route-4.rst`` (the top's grid for the
-static drop), ``signoff-top-3.rst`` (the top's whole sign-off run on route-4), ``power-1.rst``
+static drop), ``signoff-top-3.rst`` (the top's whole sign-off runs on route-4, signoff-top-3 and
+signoff-top-4), ``power-1.rst``
 (idle and quarter-load power on the final netlists).
+
+``signoff.csv`` holds each level's main figures as the sign-off command wrote them with
+``--record`` (the slice's from ``signoff-slice-1``, the top's from ``signoff-top-4``). Its record
+check holds every whole run within 2% of them.

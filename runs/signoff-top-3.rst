@@ -64,3 +64,15 @@ What the run left out or estimated, as its notes say:
 The surviving mutants are in the release queues of the allocators (``queue_index``, ``pop``),
 the fill's busy term, a pointer synchronizer of a fill FIFO that never nears full, the BIST
 write data of a directory SRAM, the pool select of the scoreboard and an allocator's free port.
+
+signoff-top-4
+-------------
+
+The same layout and configuration were run through the whole command again with ``--record``
+(commit ``728d817``, 60 minutes), which wrote the top's main figures into ``runs/signoff.csv``.
+Every check passed again, with the same figures, and the verdict was::
+
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS tpe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The mutant score was 26 of 30 again, with 17 of 20 in control logic.
