@@ -5,6 +5,8 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/verify.mk
 include model/model.mk
+-include flow/handoff.mk
+-include tools/bist.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all test ci checks model-tests bench signoff signoff-slice signoff-top early clean own-checks cells-check \
