@@ -1,10 +1,14 @@
 include = "signoff/tpe_slice.limits.toml"
 design = "designs/tpe_slice.json"
 
+# the build folder, which a run on another build can change with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/tpe_slice/1_synth.v"
-def = "build/tpe_slice/8_final.def"
-gds = "build/tpe_slice/8_final.gds"
+synth = "$build/tpe_slice/1_synth.v"
+def = "$build/tpe_slice/8_final.def"
+gds = "$build/tpe_slice/8_final.gds"
 
 [[mode]]
 name = "func"
