@@ -37,10 +37,11 @@ tpe_top_BLOCKS = tpe_slice
 # microns per pixel of the layout pictures
 tpe_slice_IMAGE_RESOLUTION = 0.1
 tpe_top_IMAGE_RESOLUTION = 0.3
-# The top reads the views of the routed block. The placed block's abstract (6_abstract) stays for
-# an early start of the top.
-block_lefs = $(foreach block,$($(1)_BLOCKS),$(BUILD_DIR)/$(block)/9_views/$(block).lef)
-block_libs = $(foreach block,$($(1)_BLOCKS),$(BUILD_DIR)/$(block)/9_views/$(block)_$(2).lib)
+# The top reads the views of the routed block. BLOCK_VIEWS=6_abstract places it on the placed
+# block's abstract instead, for an early start and in CI.
+BLOCK_VIEWS ?= 9_views
+block_lefs = $(foreach block,$($(1)_BLOCKS),$(BUILD_DIR)/$(block)/$(BLOCK_VIEWS)/$(block).lef)
+block_libs = $(foreach block,$($(1)_BLOCKS),$(BUILD_DIR)/$(block)/$(BLOCK_VIEWS)/$(block)_$(2).lib)
 
 LAYOUT_ENV = LEVEL=$* RESULTS=$(BUILD_DIR)/$* PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
              SDC=constraints/$*.sdc SIGNOFF_MODE=func DONT_USE='$(DONT_USE)' \
