@@ -10,7 +10,7 @@ include model/model.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all test ci checks model-tests bench signoff signoff-slice signoff-top early clean own-checks cells-check \
-  floorplan-check power-ratio tap-proof
+  floorplan-check power-ratio tap-proof ir-maps
 
 all: tpe_slice-place tpe_top-place
 
@@ -58,6 +58,14 @@ power-ratio: tpe_top-final $(BUILD_DIR)/flat/tpe_top.spef
 	$(PYTHON) tests/check_power_ratio.py --top $(BUILD_DIR)/tpe_top/8_final.v --slice $(BUILD_DIR)/tpe_slice/8_final.v \
 	  --top-spef $(BUILD_DIR)/flat/tpe_top.spef --slice-spef $(BUILD_DIR)/tpe_slice/9_views/tpe_slice.spef \
 	  --out $(BUILD_DIR)/power/final --threads $(POWER_THREADS)
+
+# maps of the static drop at full load, from the whole sign-off runs' own drop data
+IR_LABEL ?= $(shell git rev-parse --short HEAD)
+ir-maps:
+	$(PYTHON) flow/ir_map.py $(BUILD_DIR)/signoff/tpe_slice/ir --level tpe_slice --def $(BUILD_DIR)/tpe_slice/8_final.def \
+	  --bin 1 --label "$(IR_LABEL)" --out doc/images
+	$(PYTHON) flow/ir_map.py $(BUILD_DIR)/signoff/tpe_top/ir --level tpe_top --def $(BUILD_DIR)/tpe_top/8_final.def \
+	  --bin 2 --block-prefix u_slice --label "$(IR_LABEL)" --out doc/images
 
 clean:
 	rm -rf $(BUILD_DIR)/*
