@@ -1,0 +1,46 @@
+.PHONY: bist-netlist
+
+# memory BIST through the TAP on the final netlists of both levels
+bist_netlist_dir = $(VERIFY_DIR)/tpe_top/bist_netlist
+bist_netlists = $(BUILD_DIR)/tpe_top/8_final.v $(BUILD_DIR)/tpe_slice/8_final.v
+
+BIST_SEED ?= 1
+BIST_REPEAT ?= 1
+BIST_FAULT_SLICE ?= 5
+BIST_FAULT_MEMORY ?= bitmap2
+BIST_FAULT_ROW ?= 147
+BIST_FAULT_BIT ?= 37
+BIST_FAULT_VALUE ?= 1
+
+bist_fault_plusargs = +fault_slice=$(BIST_FAULT_SLICE) +fault_memory=$(BIST_FAULT_MEMORY) +fault_row=$(BIST_FAULT_ROW) \
+  +fault_bit=$(BIST_FAULT_BIT) +fault_value=$(BIST_FAULT_VALUE)
+
+# The TAP has no reset pin and its gates keep an unknown state, so the kit's flops and latches
+# start from a random known value (-initreg), as in silicon, and the resets do the rest.
+bist_simulate = /usr/bin/time -f '%e s, %M kB' -o $(bist_netlist_dir)/$(1)/time.txt \
+  $(SIM_TOOL) sim -f $(bist_netlist_dir)/bist_netlist.f --top bist_netlist_tb -nospecify \
+  -initreg random:$(BIST_SEED) --threads $(SIM_THREADS) +repeat=$(BIST_REPEAT) $(2) \
+  > $(bist_netlist_dir)/$(1)/sim.log 2>&1
+
+# The final netlists are read where they stand and are no prerequisites, so that make never
+# rebuilds the layout for this check.
+bist-netlist:
+	@for netlist in $(bist_netlists); do \
+	  test -f $$netlist || { echo "FAIL $$netlist does not exist"; exit 1; }; \
+	done
+	rm -rf $(bist_netlist_dir)
+	mkdir -p $(bist_netlist_dir)/clean $(bist_netlist_dir)/fault
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) tests/bist/bist_netlist.py --top $(BUILD_DIR)/tpe_top/8_final.v \
+	  --slice $(BUILD_DIR)/tpe_slice/8_final.v --out $(bist_netlist_dir) > $(bist_netlist_dir)/generate.log 2>&1 || \
+	  { cat $(bist_netlist_dir)/generate.log; exit 1; }
+	failed=0; \
+	  $(call bist_simulate,clean,); status=$$?; \
+	  echo "run 1, no fault: exit $$status, $$(cat $(bist_netlist_dir)/clean/time.txt)"; \
+	  grep -h '^BIST run\|^slice\|^FIGURE' $(bist_netlist_dir)/clean/sim.log; \
+	  $(PYTHON) tests/bist/check_bist_log.py $(bist_netlist_dir)/clean/sim.log --exit-status $$status || failed=1; \
+	  $(call bist_simulate,fault,$(bist_fault_plusargs)); status=$$?; \
+	  echo "run 2, planted fault: exit $$status, $$(cat $(bist_netlist_dir)/fault/time.txt)"; \
+	  grep -h '^planted\|^BIST run\|^slice\|^FIGURE' $(bist_netlist_dir)/fault/sim.log; \
+	  $(PYTHON) tests/bist/check_bist_log.py $(bist_netlist_dir)/fault/sim.log --exit-status $$status \
+	    --fault $(BIST_FAULT_SLICE):$(BIST_FAULT_MEMORY) || failed=1; \
+	  exit $$failed
