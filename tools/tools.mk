@@ -14,3 +14,7 @@ SYNTH_DONT_USE = $(DONT_USE) SDF*
 
 # the GDS merge runs KLayout's Python module
 RUN_GDS_MERGE = $(PYTHON_EXE)
+
+# the power check's netlist runs go through a hook, and its analysis is a layout session
+RUN_POWER_SIM = $(CURDIR)/tools/power_sim.sh
+RUN_POWER_ANALYSIS = $(LAYOUT_TOOL) -no_init -threads 1 -exit
