@@ -55,9 +55,10 @@ tap-proof:
 
 POWER_THREADS ?= 4
 power-ratio: tpe_top-final $(BUILD_DIR)/flat/tpe_top.spef
-	$(PYTHON) tests/check_power_ratio.py --top $(BUILD_DIR)/tpe_top/8_final.v --slice $(BUILD_DIR)/tpe_slice/8_final.v \
-	  --top-spef $(BUILD_DIR)/flat/tpe_top.spef --slice-spef $(BUILD_DIR)/tpe_slice/9_views/tpe_slice.spef \
-	  --out $(BUILD_DIR)/power/final --threads $(POWER_THREADS)
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) tests/check_power_ratio.py --top $(BUILD_DIR)/tpe_top/8_final.v \
+	  --slice $(BUILD_DIR)/tpe_slice/8_final.v --top-spef $(BUILD_DIR)/flat/tpe_top.spef \
+	  --slice-spef $(BUILD_DIR)/tpe_slice/9_views/tpe_slice.spef --simulator '$(RUN_POWER_SIM)' \
+	  --analysis '$(RUN_POWER_ANALYSIS)' --out $(BUILD_DIR)/power/final --threads $(POWER_THREADS)
 
 # maps of the static drop at full load, from the whole sign-off runs' own drop data
 IR_LABEL ?= $(shell git rev-parse --short HEAD)

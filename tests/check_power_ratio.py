@@ -1,9 +1,11 @@
 import argparse
 import os
 import re
+import shlex
 import subprocess
 import sys
 import time
+from collections import Counter
 from pathlib import Path
 
 from design_data import REPOSITORY, STANDARD_CELL, CheckError, cell_kind, read_text, read_verilog
@@ -12,21 +14,22 @@ from scan_shift_bench import model_ports, platform_folder, threshold_wrappers
 IDLE_LIMIT_PCT = 15.0
 QUARTER_LIMIT_PCT = 40.0
 RUNS = ("workload", "idle", "quarter")
-BUILD_SECONDS = 5400
+TABLE_RUNS = ("idle", "quarter", "workload")
+RUN_NAMES = {"idle": "idle", "quarter": "quarter load", "workload": "full load"}
 RUN_SECONDS = 1800
 BENCH_TOP = "power_dump_tb"
-DUT_SCOPE = f"{BENCH_TOP}/bench/dut"
+DESIGN_PATH = f"{BENCH_TOP}.bench.dut"
+DUT_SCOPE = DESIGN_PATH.replace(".", "/")
 KIT_MODEL_GROUPS = ("AO", "INVBUF", "OA", "SIMPLE")
 LIBRARY_GROUPS = ("SEQ", "SIMPLE", "INVBUF", "AO", "OA")
 THRESHOLD_NAMES = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 POWER_GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
 STANDARD_GROUPS = ("Sequential", "Combinational", "Clock")
 UNGATED_PARTS = ("tree", "gate", "flop", "other")
-ANNOTATED_MIN_PCT = 95.0
+PART_KINDS = ("logic", "clock", "sram")
+SRAM_ESTIMATE_MW = {"fakeram_256x64": 2.0, "fakeram7_256x32": 1.2}
 TOTAL_TOLERANCE = 0.01
 CLOCK_RATE_TOLERANCE = 0.01
-UNANNOTATED_DRIVERS_MAX_PCT = 1.0
-UNKNOWN_ACTIVITY_MAX_PCT = 0.1
 NUMBER = r"[-+]?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?"
 
 
@@ -88,7 +91,8 @@ def port_lists(paths):
 
 
 def cell_models(masters, out, bench_models):
-    # the kit's flop and latch models are UDP tables, which Verilator does not take
+    # Flops, latches and clock gates run on plain models of their function rather than the kit's
+    # UDP tables, so that the file list also runs in a two-state simulator.
     folder = platform_folder() / "verilog" / "stdcell"
     kit = [path for group in KIT_MODEL_GROUPS for path in sorted(folder.glob(f"asap7sc7p5t_{group}_RVT_*.v"))]
     if len(kit) != len(KIT_MODEL_GROUPS):
@@ -106,7 +110,7 @@ def cell_models(masters, out, bench_models):
     path.write_text("".join(sequential))
     ports.update(port_lists([path]))
     path.write_text("".join(sequential) + threshold_wrappers(standard, ports))
-    return [*kit, path]
+    return kit, path
 
 
 def bench_files():
@@ -118,6 +122,24 @@ def bench_files():
             continue
         (models if line.startswith("tb/models/") else sources).append(REPOSITORY / line)
     return models, sources
+
+
+def simulation_files(top_netlist, slice_netlist, out):
+    masters = netlist_masters([(top_netlist, "tpe_top"), (slice_netlist, "tpe_slice")])
+    macros = sorted(master for master in masters if not STANDARD_CELL.search(master) and master != "tpe_slice")
+    bench_models, bench_sources = bench_files()
+    missing = [macro for macro in macros if not any(path.stem == macro for path in bench_models)]
+    if missing:
+        raise CheckError(f"no model of {', '.join(missing)} in tb/models")
+    kit, cells = cell_models(masters, out, bench_models)
+    # a bench model of a cell that the kit's models already hold would define it twice
+    kit_modules = set(model_ports(kit))
+    bench_models = [path for path in bench_models if path.stem not in kit_modules]
+    files = [*kit, cells, *bench_models, Path(slice_netlist).resolve(), Path(top_netlist).resolve(), *bench_sources,
+             REPOSITORY / "tests" / "power" / "power_dump_tb.sv"]
+    path = out / "power_bench.f"
+    path.write_text("".join(f"{file}\n" for file in files))
+    return path
 
 
 def run_together(jobs, seconds, cwd, limit, environments=None):
@@ -149,28 +171,6 @@ def run_together(jobs, seconds, cwd, limit, environments=None):
     return codes
 
 
-def build_simulation(top_netlist, slice_netlist, out, threads):
-    masters = netlist_masters([(top_netlist, "tpe_top"), (slice_netlist, "tpe_slice")])
-    macros = sorted(master for master in masters if not STANDARD_CELL.search(master) and master != "tpe_slice")
-    bench_models, bench_sources = bench_files()
-    missing = [macro for macro in macros if not any(path.stem == macro for path in bench_models)]
-    if missing:
-        raise CheckError(f"no model of {', '.join(missing)} in tb/models")
-    files = [*cell_models(masters, out, bench_models), *bench_models, Path(slice_netlist).resolve(),
-             Path(top_netlist).resolve(), *bench_sources, REPOSITORY / "tests" / "power" / "power_dump_tb.sv"]
-    (out / "power_bench.f").write_text("".join(f"{path}\n" for path in files))
-    # The build folder is kept, so that a rerun on the same files skips the 30-minute build.
-    objects = out / "simulation"
-    command = ["verilator", "--binary", "--timing", "--trace-saif", "--trace-underscore", "-j", str(threads), "-Wno-fatal",
-               "-Wno-lint", "-Wno-style", "--x-initial", "unique", "--x-assign", "unique",
-               "--top-module", BENCH_TOP, "-Mdir", str(objects), f"+incdir+{REPOSITORY / 'tb'}",
-               "-f", str(out / "power_bench.f")]
-    log = out / "build.log"
-    if run_together({"build": (command, log)}, BUILD_SECONDS, out, 1)["build"] != 0:
-        raise CheckError(f"the netlist simulation did not build, see {log}")
-    return objects / f"V{BENCH_TOP}"
-
-
 def figures(text):
     found = {}
     for name, value in re.findall(rf"^FIGURE (\w+) ({NUMBER})\s*$", text, re.M):
@@ -194,9 +194,11 @@ def bench_window(log, run=None):
     return start, end, text
 
 
-def simulate(binary, out, blocks, threads):
-    # bench pass over the whole run, then a second pass that dumps the window
-    jobs = {run: ([str(binary), f"+test={run}"], out / f"{run}.bench.log") for run in RUNS}
+def simulate(simulator, files, out, blocks, threads):
+    # a run of the whole test for its window and verdict, then a run that records the window
+    command = [*simulator, "--files", str(files), "--top", BENCH_TOP, "--design", DESIGN_PATH,
+               "--work", str(out / "simulation")]
+    jobs = {run: ([*command, "--", f"+test={run}"], out / f"{run}.bench.log") for run in RUNS}
     codes = run_together(jobs, RUN_SECONDS, out, threads)
     windows = {}
     for run, (_, log) in jobs.items():
@@ -209,9 +211,9 @@ def simulate(binary, out, blocks, threads):
     for run, (start, end) in windows.items():
         activity = out / f"{run}.saif"
         activity.unlink(missing_ok=True)
-        command = [str(binary), f"+test={run}", f"+activity={activity}", f"+window_start_ns={start:.0f}",
-                   f"+window_end_ns={end:.0f}"]
-        jobs[run] = (command, out / f"{run}.dump.log")
+        jobs[run] = ([*command, "--activity", str(activity), "--from-ps", f"{round(start * 1000)}", "--",
+                      f"+test={run}", f"+window_start_ns={start:.0f}", f"+window_end_ns={end:.0f}"],
+                     out / f"{run}.dump.log")
     codes = run_together(jobs, RUN_SECONDS, out, threads)
     for run, (_, log) in jobs.items():
         found = figures(read_text(log, "simulation log"))
@@ -220,62 +222,57 @@ def simulate(binary, out, blocks, threads):
             raise CheckError(f"{run} dump did not reach the window end, see {log}")
         if found.get("window_start_ns") != start or found.get("dump_start_ns") != start:
             raise CheckError(f"{run} dump did not start with the bench's window, see {log}")
-        trim_activity(out / f"{run}.saif", start, blocks)
+        check_activity(out / f"{run}.saif", start, end, blocks)
     return windows
 
 
-def trim_activity(path, start_ns, blocks):
-    # The simulator writes the whole bench and counts the time before the file was opened as low
-    # time, so only the design's scope is kept and the duration and every T0 are cut back to the window.
-    lines = read_text(path, "activity file").splitlines()
+def check_activity(path, start_ns, end_ns, blocks):
+    # The file must span the window exactly, hold every block instance, and give no pin any time
+    # in an unknown state, which the analysis would count as neither high nor low.
     header = {}
-    for line in lines[:20]:
-        match = re.match(r"\((TIMESCALE|DURATION)\s+([^)]*)\)", line.strip())
-        if match:
-            header[match.group(1)] = match.group(2).strip()
-    unit = re.fullmatch(r"(\d+)\s*(s|ms|us|ns|ps|fs)", header.get("TIMESCALE", ""))
-    if not unit or not header.get("DURATION", "").isdigit():
-        raise CheckError(f"{path}: no TIMESCALE or DURATION")
-    scale = {"s": 1e9, "ms": 1e6, "us": 1e3, "ns": 1.0, "ps": 1e-3, "fs": 1e-6}[unit.group(2)]
-    window = int(header["DURATION"]) - round(start_ns / (int(unit.group(1)) * scale))
-    if window <= 0:
-        raise CheckError(f"{path}: the dump ends before the window starts")
-
-    scopes = DUT_SCOPE.split("/")
-    first = None
+    stack = []
+    depths = []
     depth = 0
-    for number, line in enumerate(lines):
-        text = line.strip()
-        if text.startswith("(INSTANCE ") and text.split()[1] == scopes[depth]:
-            depth += 1
-            if depth == len(scopes):
-                first = number
-                break
-    if first is None:
-        raise CheckError(f"{path}: no scope {DUT_SCOPE}")
-    indent = lines[first][:len(lines[first]) - len(lines[first].lstrip())]
-    last = next((number for number in range(first + 1, len(lines)) if lines[number] == indent + ")"), None)
-    if last is None:
-        raise CheckError(f"{path}: scope {DUT_SCOPE} is not closed")
-    inner = {line.split()[1] for line in lines[first + 1:last] if line.startswith(indent + " (INSTANCE ")}
-    missing = sorted(set(blocks) - inner)
+    children = set()
+    unknown = []
+    try:
+        with open(path) as stream:
+            for line in stream:
+                text = line.strip()
+                match = re.match(r"\((TIMESCALE|DURATION)\s+([^)]*)\)$", text)
+                if match:
+                    header[match.group(1)] = match.group(2).strip()
+                    continue
+                match = re.match(r"\(INSTANCE\s+(\S+)", text)
+                if match:
+                    stack.append(match.group(1))
+                    depths.append(depth)
+                    depth += 1
+                    if "/".join(stack[:-1]) == DUT_SCOPE:
+                        children.add(match.group(1))
+                    continue
+                match = re.match(r"\((\S+) \(T0 \d+\) \(T1 \d+\).*\(TX (\d+)\)", text)
+                if match:
+                    if int(match.group(2)) > 0:
+                        unknown.append("/".join(stack + [match.group(1)]))
+                    continue
+                depth += text.count("(") - text.count(")")
+                while depths and depth <= depths[-1]:
+                    stack.pop()
+                    depths.pop()
+    except OSError as error:
+        raise CheckError(f"cannot read activity file {path}: {error}") from error
+    if "TIMESCALE" not in header or not header.get("DURATION", "").isdigit():
+        raise CheckError(f"{path}: no TIMESCALE or DURATION")
+    duration_ns = int(header["DURATION"]) * timescale_seconds(header["TIMESCALE"], path) * 1e9
+    if abs(duration_ns - (end_ns - start_ns)) > 1e-6 * (end_ns - start_ns):
+        raise CheckError(f"{path}: the file spans {duration_ns:g} ns, not the window of {end_ns - start_ns:g} ns")
+    missing = sorted(set(blocks) - children)
     if missing:
-        raise CheckError(f"{path}: no activity of {', '.join(missing)}")
-
-    # A bit that is high when the file opens counts one toggle there, which is dropped where the
-    # bit stays high.
-    def durations(match):
-        high = int(match.group(1))
-        toggles = 0 if high == window else int(match.group(3))
-        return f"(T0 {window - high}) (T1 {high}) {match.group(2)} (TC {toggles})"
-
-    body = [re.sub(r"\(T0 \d+\) \(T1 (\d+)\) (.*) \(TC (\d+)\)", durations, line)
-            for line in lines[first:last + 1]]
-    opening = [f"(INSTANCE {scope}" for scope in scopes[:-1]]
-    ending = [")" for _ in scopes[:-1]]
-    text = ["(SAIFILE", '(SAIFVERSION "2.0")', '(DIRECTION "backward")', "(DIVIDER / )",
-            f"(TIMESCALE {header['TIMESCALE']})", f"(DURATION {window})", *opening, *body, *ending, ")"]
-    path.write_text("\n".join(text) + "\n")
+        raise CheckError(f"{path}: no activity of {', '.join(missing)} under {DUT_SCOPE}")
+    if unknown:
+        raise CheckError(f"{path}: {len(unknown)} pins are unknown for part of the window, "
+                         f"{', '.join(unknown[:3])} among them")
 
 
 def liberty_files(masters):
@@ -295,34 +292,16 @@ def liberty_files(masters):
     return files
 
 
-def lef_files(masters):
-    folder = platform_folder() / "lef"
-    thresholds = {STANDARD_CELL.search(master).group(1) for master in masters if STANDARD_CELL.search(master)}
-    files = sorted(folder.glob("asap7_tech_1x_*.lef"))
-    for mark in sorted(thresholds):
-        files += sorted(folder.glob(f"asap7sc7p5t_28_{mark}_1x_*.lef"))
-    for macro in sorted(master for master in masters if not STANDARD_CELL.search(master) and master != "tpe_slice"):
-        files.append(folder / f"{macro}.lef")
-    for path in files:
-        if not path.is_file():
-            raise CheckError(f"{path} does not exist")
-    return files
-
-
-def measure(top_netlist, slice_netlist, top_spef, slice_spef, blocks, out, threads):
+def measure(analysis, top_netlist, slice_netlist, top_spef, slice_spef, blocks, out, threads):
     masters = netlist_masters([(top_netlist, "tpe_top"), (slice_netlist, "tpe_slice")])
+    macros = sorted(master for master in masters if not STANDARD_CELL.search(master) and master != "tpe_slice")
     environment = dict(os.environ, SIGNOFF_MODE="func", POWER_TOP="tpe_top",
                        POWER_LIBERTY=" ".join(map(str, liberty_files(masters))),
-                       POWER_LEF=" ".join(map(str, lef_files(masters))),
                        POWER_NETLISTS=f"{Path(slice_netlist).resolve()} {Path(top_netlist).resolve()}",
                        POWER_SDC=str(REPOSITORY / "constraints" / "tpe_top.sdc"), POWER_SCOPE=DUT_SCOPE,
-                       POWER_TOP_SPEF=str(Path(top_spef).resolve()) if top_spef else "",
-                       POWER_BLOCK_SPEF=str(Path(slice_spef).resolve()) if slice_spef else "",
-                       POWER_BLOCKS=" ".join(blocks),
-                       POWER_MACROS=" ".join(sorted(master for master in masters
-                                                    if not STANDARD_CELL.search(master) and master != "tpe_slice")))
-    script = REPOSITORY / "tests" / "power" / "power_report.tcl"
-    command = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", "1", str(script)]
+                       POWER_TOP_SPEF=str(Path(top_spef).resolve()), POWER_BLOCK_SPEF=str(Path(slice_spef).resolve()),
+                       POWER_BLOCKS=" ".join(blocks), POWER_MACROS=" ".join(macros))
+    command = [*analysis, str(REPOSITORY / "tests" / "power" / "power_report.tcl")]
     jobs = {run: (command, out / f"{run}.power.rpt") for run in RUNS}
     environments = {run: dict(environment, POWER_ACTIVITY=str(out / f"{run}.saif")) for run in RUNS}
     codes = run_together(jobs, RUN_SECONDS, out, threads, environments)
@@ -344,41 +323,30 @@ def read_report(path):
     summed = sum(groups[group][3] for group in POWER_GROUPS if group != "Total")
     if abs(summed - groups["Total"][3]) > TOTAL_TOLERANCE * groups["Total"][3]:
         raise CheckError(f"{path}: the groups add up to {summed:g} W, not to the total of {groups['Total'][3]:g} W")
+    found = figures(text)
 
-    # every pin counts, clock pins included, so that stopped clocks show
+    # every pin of the netlists, clock pins included, so that stopped clocks show
     counts = dict((name, int(value)) for name, value in
                   re.findall(r"^(vcd|saif|input|unannotated)\s+(\d+)\s*$", text, re.M))
     if "saif" not in counts or "unannotated" not in counts:
         raise CheckError(f"{path}: no annotation summary")
-    annotated_pct = 100.0 * counts["saif"] / (sum(counts.values()) or 1)
-    if annotated_pct < ANNOTATED_MIN_PCT:
-        raise CheckError(f"{path}: the activity file gave the activity of {annotated_pct:.1f}% of the pins, "
-                         f"below {ANNOTATED_MIN_PCT:.0f}%")
+    origins = {name[len("activity_"):-len("_pins")]: int(value) for name, value in found.items()
+               if re.fullmatch(r"activity_\w+_pins", name)}
+    if "saif" not in origins:
+        raise CheckError(f"{path}: no count of the pins that take their activity from the file")
+    for name in ("pins_without_file_activity", "clock_pins_off_tree"):
+        if name not in found:
+            raise CheckError(f"{path}: no {name} figure")
 
-    drivers = re.search(r"^Found (\d+) unannotated drivers\.\s*$", text, re.M)
-    partial = re.search(r"^Found (\d+) partially unannotated drivers\.\s*$", text, re.M)
-    if not drivers or not partial:
-        raise CheckError(f"{path}: no parasitic annotation summary")
-    found = figures(text)
-    nets = found.get("nets")
-    if not nets:
-        raise CheckError(f"{path}: no nets figure")
-    unannotated_drivers_pct = 100.0 * (int(drivers.group(1)) + int(partial.group(1))) / nets
+    for name in ("nets", "parasitic_loadless_drivers", "parasitic_unannotated_drivers", "parasitic_partial_drivers"):
+        if name not in found:
+            raise CheckError(f"{path}: no {name} figure")
 
     clocks = {}
     for name, port, period in re.findall(rf"^CLOCK (\S+) (\S+) ({NUMBER})\s*$", text, re.M):
         clocks[port] = (name, float(period))
     if not clocks:
         raise CheckError(f"{path}: no clock list")
-
-    origins = {name: value for name, value in found.items() if re.fullmatch(r"activity_\w+_pins", name)}
-    if "activity_saif_pins" not in origins:
-        raise CheckError(f"{path}: no count of the pins that take their activity from the file")
-    if "macro_read_unknown_pins" not in found:
-        raise CheckError(f"{path}: no count of the macros' read pins without activity")
-    pins = sum(origins.values())
-    macro_read_pct = 100.0 * found["macro_read_unknown_pins"] / pins
-    unknown_pct = 100.0 * (origins.get("activity_unknown_pins", 0) - found["macro_read_unknown_pins"]) / pins
 
     ungated = {}
     for part in UNGATED_PARTS:
@@ -392,9 +360,52 @@ def read_report(path):
     standard = sum(groups[group][3] for group in STANDARD_GROUPS)
     if standard <= 0:
         raise CheckError(f"{path}: standard-cell power is {standard:g} W")
-    return {"standard": standard, "groups": groups, "ungated": ungated, "annotated_pct": annotated_pct,
-            "unannotated_drivers_pct": unannotated_drivers_pct, "unknown_pct": unknown_pct,
-            "macro_read_pct": macro_read_pct, "clocks": clocks, "figures": found}
+
+    parts = {}
+    for owner, kind, cells, dynamic, leakage in re.findall(rf"^PART (\S+) (\w+) (\d+) ({NUMBER}) ({NUMBER})\s*$",
+                                                           text, re.M):
+        parts[(owner, kind)] = (int(cells), float(dynamic), float(leakage))
+    owners = sorted({owner for owner, _ in parts})
+    if "top" not in owners or any((owner, kind) not in parts for owner in owners for kind in PART_KINDS):
+        raise CheckError(f"{path}: the power of the top and of each block is not given for "
+                         f"{', '.join(PART_KINDS)}")
+    srams = []
+    for name, master, duty, density, clock in re.findall(
+            rf"^SRAM (\S+) (\S+) ({NUMBER}) ({NUMBER}) ({NUMBER})\s*$", text, re.M):
+        srams.append((name, master, float(duty), float(density), float(clock)))
+    return {"standard": standard, "groups": groups, "ungated": ungated, "counts": counts, "origins": origins,
+            "clocks": clocks, "figures": found, "parts": parts, "srams": srams,
+            "no_activity": re.findall(r"^NO_ACTIVITY (\S+) (\S*)\s*$", text, re.M),
+            "off_tree": re.findall(r"^OFF_TREE (\S+)\s*$", text, re.M),
+            "loadless": re.findall(r"^LOADLESS (\S+)\s*$", text, re.M),
+            "unannotated": re.findall(r"^UNANNOTATED (\S+)\s*$", text, re.M),
+            "partial": re.findall(r"^PARTIAL (\S+)\s*$", text, re.M)}
+
+
+def annotation_failures(run, report):
+    # Beyond the pins on the ungated clock tree and the outputs that drive nothing, every pin has its
+    # activity from the file and every net its parasitics.
+    found = report["figures"]
+    failures = []
+    if len(report["loadless"]) != found["parasitic_loadless_drivers"]:
+        failures.append(f"{run}: {found['parasitic_loadless_drivers']:.0f} drivers are counted as driving nothing "
+                        f"but {len(report['loadless'])} are listed")
+    if report["counts"]["unannotated"] > 0:
+        failures.append(f"{run}: the activity file gave no activity to {report['counts']['unannotated']} pins")
+    if found["pins_without_file_activity"] > 0:
+        examples = ", ".join(f"{name} ({origin or 'none'})" for name, origin in report["no_activity"][:3])
+        failures.append(f"{run}: {found['pins_without_file_activity']:.0f} pins have no activity from the file in "
+                        f"the power analysis, {examples} among them")
+    if found["clock_pins_off_tree"] > 0:
+        failures.append(f"{run}: {found['clock_pins_off_tree']:.0f} pins take a clock's activity off the ungated tree, "
+                        f"{', '.join(report['off_tree'][:3])} among them")
+    if found["parasitic_unannotated_drivers"] > 0:
+        failures.append(f"{run}: {found['parasitic_unannotated_drivers']:.0f} drivers of routed nets have no "
+                        f"parasitics, {', '.join(report['unannotated'][:3])} among them")
+    if found["parasitic_partial_drivers"] > 0:
+        failures.append(f"{run}: {found['parasitic_partial_drivers']:.0f} drivers have only part of their net's "
+                        f"parasitics, {', '.join(report['partial'][:3])} among them")
+    return failures
 
 
 def timescale_seconds(text, path):
@@ -459,7 +470,63 @@ def idle_parts(report, full):
     return {name: 100.0 * value / full for name, value in parts.items()}
 
 
-def ratios(reports, logs, activities):
+def power_parts(run, report):
+    # An SRAM is active when its chip enable is high for some of the window while its clock toggles.
+    # The enable's duty comes to three places, so a single access shows in its toggles instead.
+    owners = sorted({owner for owner, _ in report["parts"]})
+    srams = {owner: [] for owner in owners}
+    for name, master, duty, density, clock in report["srams"]:
+        owner = name.split("/")[0] if name.split("/")[0] in owners and "/" in name else "top"
+        if master not in SRAM_ESTIMATE_MW:
+            raise CheckError(f"{run}: no power estimate of the SRAM {master}")
+        srams[owner].append((master, clock > 0 and (density > 0 or duty > 0.5)))
+    rows = {}
+    for owner in owners:
+        logic, clock, sram = (report["parts"][(owner, kind)] for kind in PART_KINDS)
+        if len(srams[owner]) != sram[0]:
+            raise CheckError(f"{run}: {owner} has {sram[0]} SRAMs but the accesses of {len(srams[owner])}")
+        estimate = sum(SRAM_ESTIMATE_MW[master] for master, active in srams[owner] if active) * 1e-3
+        rows[owner] = {"logic": logic[1], "clock": clock[1], "leakage": logic[2] + clock[2], "estimate": estimate,
+                       "liberty": sram[1] + sram[2], "active": sum(active for _, active in srams[owner]),
+                       "srams": len(srams[owner])}
+
+    # the parts must add up to the report's own groups
+    standard = sum(row["logic"] + row["clock"] + row["leakage"] for row in rows.values())
+    clock_tree = sum(sum(report["parts"][(owner, "clock")][1:]) for owner in owners)
+    macros = sum(row["liberty"] for row in rows.values())
+    for name, value, reported in (("standard cells", standard, report["standard"]),
+                                  ("clock tree", clock_tree, report["groups"]["Clock"][3]),
+                                  ("SRAMs", macros, report["groups"]["Macro"][3])):
+        if abs(value - reported) > TOTAL_TOLERANCE * max(reported, 1e-9):
+            raise CheckError(f"{run}: the {name} of the top and its blocks add up to {value * 1e3:.3f} mW, not to "
+                             f"the report's {reported * 1e3:.3f} mW")
+    return rows
+
+
+def power_table(reports):
+    header = ("Run", "Part", "Standard cells", "Clock tree", "Leakage", "SRAMs, estimate", "SRAMs, Liberty",
+              "Total", "Active SRAMs")
+    lines = []
+    for run in TABLE_RUNS:
+        rows = power_parts(run, reports[run])
+        blocks = [owner for owner in rows if owner != "top"]
+        if not blocks:
+            raise CheckError(f"{run}: no block instance in the power report")
+        mean = {key: sum(rows[owner][key] for owner in blocks) / len(blocks) for key in rows["top"]}
+        whole = {key: sum(row[key] for row in rows.values()) for key in rows["top"]}
+        for part, row in ((f"slice, mean of {len(blocks)}", mean), ("top's own logic", rows["top"]),
+                          ("whole block", whole)):
+            values = [row[key] * 1e3 for key in ("logic", "clock", "leakage", "estimate", "liberty")]
+            active = f"{row['active']:g} of {row['srams']:g}" if row["srams"] else "none"
+            lines.append((RUN_NAMES[run], part, *(f"{value:.3f}" for value in values), f"{sum(values):.3f}", active))
+    widths = [max(len(cell) for cell in column) for column in zip(header, *lines)]
+    rule = "  ".join("=" * width for width in widths)
+    text = [rule, "  ".join(cell.ljust(width) for cell, width in zip(header, widths)), rule]
+    text += ["  ".join(cell.ljust(width) for cell, width in zip(line, widths)) for line in lines]
+    return "\n".join([*text, rule, ""])
+
+
+def ratios(reports, logs, activities, out):
     for run in RUNS:
         text = bench_window(logs[run], run)[2]
         if "BENCH PASS" not in text:
@@ -470,20 +537,31 @@ def ratios(reports, logs, activities):
     for run in RUNS:
         report = reports[run]
         groups = report["groups"]
+        found = report["figures"]
         parts = ", ".join(f"{group.lower()} {groups[group][3] * 1e3:.3f}" for group in STANDARD_GROUPS)
         print(f"{run}: standard cells {report['standard'] * 1e3:.3f} mW ({parts}), leakage "
-              f"{sum(groups[group][2] for group in STANDARD_GROUPS) * 1e3:.3f} mW, macros "
-              f"{groups['Macro'][3] * 1e3:.3f} mW left out, {report['annotated_pct']:.1f}% of pins annotated, "
-              f"{report['unknown_pct']:.2f}% with none in use and {report['macro_read_pct']:.2f}% more behind the macros' "
-              f"read ports, {report['unannotated_drivers_pct']:.2f}% of nets without parasitics")
+              f"{sum(groups[group][2] for group in STANDARD_GROUPS) * 1e3:.3f} mW, SRAMs' Liberty power "
+              f"{groups['Macro'][3] * 1e3:.3f} mW left out; pins with activity from the file "
+              f"{report['origins']['saif']}, from the clocks {report['origins'].get('clock', 0)}, from neither "
+              f"{found['pins_without_file_activity']:.0f}; drivers without parasitics "
+              f"{found['parasitic_unannotated_drivers']:.0f}, with part {found['parasitic_partial_drivers']:.0f}, "
+              f"driving nothing {found['parasitic_loadless_drivers']:.0f} of {found['nets']:.0f} nets")
         print(f"FIGURE {run}_standard_cell_mw {report['standard'] * 1e3:.3f}")
-        if report["unannotated_drivers_pct"] > UNANNOTATED_DRIVERS_MAX_PCT:
-            failures.append(f"{run}: {report['unannotated_drivers_pct']:.2f}% of the nets have no or only part of "
-                            f"their parasitics, above {UNANNOTATED_DRIVERS_MAX_PCT:.0f}%")
-        if report["unknown_pct"] > UNKNOWN_ACTIVITY_MAX_PCT:
-            failures.append(f"{run}: {report['unknown_pct']:.2f}% of the pins have no activity in the power analysis "
-                            f"outside the macros' read data, above {UNKNOWN_ACTIVITY_MAX_PCT:.1f}%")
+        print(f"FIGURE {run}_pins_without_file_activity {found['pins_without_file_activity']:.0f}")
+        print(f"FIGURE {run}_drivers_without_parasitics "
+              f"{found['parasitic_unannotated_drivers'] + found['parasitic_partial_drivers']:.0f}")
+        failures += annotation_failures(run, report)
+        pins = Counter(name.rsplit("/", 1)[-1] for name in report["loadless"])
+        print(f"{run}: outputs that drive nothing, by pin: "
+              f"{', '.join(f'{pin} {count}' for pin, count in sorted(pins.items())) or 'none'}")
         failures += clock_failures(report, activities[run])
+
+    table = power_table(reports)
+    out.mkdir(parents=True, exist_ok=True)
+    (out / "power_table.rst").write_text(
+        "Power of each part in mW at the typical corner. The SRAMs' estimate is the specification's, for each "
+        "SRAM accessed in the run's window, and their Liberty power comes on top of it.\n\n" + table)
+    print(table, end="")
     idle_pct = 100.0 * reports["idle"]["standard"] / full
     quarter_pct = 100.0 * reports["quarter"]["standard"] / full
     print(f"FIGURE idle_power_pct {idle_pct:.2f}")
@@ -506,11 +584,13 @@ def main():
     parser.add_argument("--slice", help="netlist of tpe_slice")
     parser.add_argument("--top-spef", help="parasitics of the top's own nets")
     parser.add_argument("--slice-spef", help="parasitics of the slice, read into every slice instance")
+    parser.add_argument("--simulator", help="command of the netlist simulation")
+    parser.add_argument("--analysis", help="command of the power analysis session")
     parser.add_argument("--out", required=True, help="folder of the runs and reports")
-    parser.add_argument("--threads", type=int, default=4, help="simulation build jobs and runs at a time")
+    parser.add_argument("--threads", type=int, default=4, help="runs at a time")
     parser.add_argument("--report", action="append", default=[], help="RUN=PATH of a power report")
     parser.add_argument("--bench-log", action="append", default=[], help="RUN=PATH of a simulation log")
-    parser.add_argument("--activity", action="append", default=[], help="RUN=PATH of a trimmed activity file")
+    parser.add_argument("--activity", action="append", default=[], help="RUN=PATH of an activity file")
     arguments = parser.parse_args()
 
     out = Path(arguments.out).resolve()
@@ -524,31 +604,32 @@ def main():
                 raise CheckError(f"expected RUN=PATH with RUN one of {', '.join(RUNS)}, not {argument}")
             table[run] = Path(path)
     if arguments.top or arguments.slice:
-        if not arguments.top or not arguments.slice:
-            raise CheckError("--top and --slice go together")
-        for path in (arguments.top, arguments.slice, arguments.top_spef, arguments.slice_spef):
-            if path and not Path(path).is_file():
+        inputs = (arguments.top, arguments.slice, arguments.top_spef, arguments.slice_spef)
+        if not all(inputs):
+            raise CheckError("--top, --slice, --top-spef and --slice-spef go together")
+        if not arguments.simulator or not arguments.analysis:
+            raise CheckError("--simulator and --analysis are needed to run the check")
+        for path in inputs:
+            if not Path(path).is_file():
                 raise CheckError(f"{path} does not exist")
         if arguments.threads < 1:
             raise CheckError("--threads must be at least 1")
         out.mkdir(parents=True, exist_ok=True)
-        started = time.monotonic()
-        binary = build_simulation(arguments.top, arguments.slice, out, arguments.threads)
-        print(f"simulation build: {time.monotonic() - started:.0f} s")
         blocks = [instance for instance, master in read_verilog(arguments.top, "tpe_top").cells.items()
                   if master == "tpe_slice"]
+        files = simulation_files(arguments.top, arguments.slice, out)
         started = time.monotonic()
-        windows = simulate(binary, out, blocks, arguments.threads)
+        windows = simulate(shlex.split(arguments.simulator), files, out, blocks, arguments.threads)
         print(f"simulation runs: {time.monotonic() - started:.0f} s")
         for run, (start, end) in windows.items():
             print(f"{run}: window {start:.0f} to {end:.0f} ns")
         started = time.monotonic()
-        measure(arguments.top, arguments.slice, arguments.top_spef, arguments.slice_spef, blocks, out,
-                arguments.threads)
+        measure(shlex.split(arguments.analysis), arguments.top, arguments.slice, arguments.top_spef,
+                arguments.slice_spef, blocks, out, arguments.threads)
         print(f"power analysis: {time.monotonic() - started:.0f} s")
         print(f"netlists {Path(arguments.top).resolve()} and {Path(arguments.slice).resolve()}, typical corner, "
-              f"parasitics {'of both levels' if arguments.top_spef and arguments.slice_spef else 'incomplete'}")
-    return ratios(reports, logs, activities)
+              f"parasitics of both levels")
+    return ratios(reports, logs, activities, out)
 
 
 if __name__ == "__main__":
