@@ -15,6 +15,7 @@
     "rtl/tpe_slice_fill.sv",
     "rtl/tpe_slice_response.sv",
     "rtl/tpe_slice.sv",
+    "rtl/tpe_reset_mux.sv",
     "rtl/tpe_reset_sync.sv",
     "rtl/tpe_skid_buffer.sv",
     "rtl/tpe_ingress.sv",

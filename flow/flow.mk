@@ -34,6 +34,9 @@ tpe_top_SOURCES ?= $(call design_files,tpe_top)
 # hardened blocks of each level
 tpe_top_BLOCKS = tpe_slice
 
+# modules that synthesis keeps apart
+tpe_top_KEEP = tpe_reset_mux
+
 # microns per pixel of the layout pictures
 tpe_slice_IMAGE_RESOLUTION = 0.1
 tpe_top_IMAGE_RESOLUTION = 0.3
