@@ -6,14 +6,15 @@ VERIFY_THREADS ?= 4
 SIM_THREADS ?= 2
 EQUIV_BUDGET_S ?= 3600
 
-.PHONY: $(foreach level,$(LEVELS),equiv-$(level) scan-shift-$(level)) reset-x-tpe_top reset-x-tpe_top-netlist
+.PHONY: $(foreach level,$(LEVELS),equiv-$(level) equiv-$(level)-final scan-shift-$(level)) reset-x-tpe_top \
+  reset-x-tpe_top-netlist reset-x-tpe_top-final
 
 comma := ,
 empty :=
 space := $(empty) $(empty)
 yaml_list = [$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(strip $(1))))]
 
-# equivalence of the placed, scan-stitched netlist with the text
+# equivalence of the placed, scan-stitched netlist and of the routed one with the text
 equiv_clocks_tpe_slice = clk_core
 equiv_clocks_tpe_top = clk_core clk_fabric tck
 
@@ -24,15 +25,16 @@ equiv_clocks_tpe_top = clk_core clk_fabric tck
 # pass through a symbolic link, and reads its inputs from the folder below.
 equiv_dir = $(VERIFY_DIR)/$(1)/equiv
 
-$(addprefix equiv-,$(LEVELS)): equiv-%: $(BUILD_DIR)/%/5_place.odb
-	rm -rf $(call equiv_dir,$*)
-	mkdir -p $(call equiv_dir,$*)/input
+# $(1): netlist from layout, $(2): folder of the run
+define equiv_run
+	rm -rf $(2)
+	mkdir -p $(2)/input
 	$(SYNTH_TOOL) ref --top $* $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix --blackbox ,$($*_BLOCKS)) \
-	  --remove-port scan_out --findings $(call equiv_dir,$*)/input/findings.txt --threads $(VERIFY_THREADS) \
-	  -o $(call equiv_dir,$*)/input/reference.v $($*_SOURCES) > $(call equiv_dir,$*)/reference.log 2>&1
+	  --remove-port scan_out --findings $(2)/input/findings.txt --threads $(VERIFY_THREADS) \
+	  -o $(2)/input/reference.v $($*_SOURCES) > $(2)/reference.log 2>&1
 	perl -0pe 's/,\s*scan_out\b(?=\s*[,)])//; s/\boutput (\[\d+:0\] )?scan_out;/wire $$1scan_out;/' \
-	  $(BUILD_DIR)/$*/5_place.v > $(call equiv_dir,$*)/input/netlist.v
-	cp -r $(BUILD_DIR)/$*/stages $(call equiv_dir,$*)/input/stages
+	  $(1) > $(2)/input/netlist.v
+	cp -r $(BUILD_DIR)/$*/stages $(2)/input/stages
 	printf '%s\n' \
 	  'input_paths:' \
 	  "  - ['input/reference.v', 'input/reference.v.boxes']" \
@@ -50,13 +52,21 @@ $(addprefix equiv-,$(LEVELS)): equiv-%: $(BUILD_DIR)/%/5_place.odb
 	  'budget_wall_s: $(EQUIV_BUDGET_S)' \
 	  'threads: $(VERIFY_THREADS)' \
 	  'report_json: report.json' \
-	  'log_file: $(EQUIV_TOOL).log' > $(call equiv_dir,$*)/job.yaml
-	cd "$$(realpath $(call equiv_dir,$*))" || exit 1; \
+	  'log_file: $(EQUIV_TOOL).log' > $(2)/job.yaml
+	cd "$$(realpath $(2))" || exit 1; \
 	  start=$$(date +%s); \
 	  $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
-	  echo "$* equivalence: exit $$status in $$(( $$(date +%s) - start )) s" | tee run_time.txt; \
+	  echo "$* equivalence of $(notdir $(1)): exit $$status in $$(( $$(date +%s) - start )) s" | tee run_time.txt; \
 	  grep -h 'Verdict' run.log; \
 	  exit $$status
+endef
+
+$(addprefix equiv-,$(LEVELS)): equiv-%: $(BUILD_DIR)/%/5_place.odb
+	$(call equiv_run,$(BUILD_DIR)/$*/5_place.v,$(call equiv_dir,$*))
+
+# the routed netlist against the text too
+$(addsuffix -final,$(addprefix equiv-,$(LEVELS))): equiv-%-final: $(BUILD_DIR)/%/8_final.v
+	$(call equiv_run,$<,$(call equiv_dir,$*)_final)
 
 # scan shift of the stitched netlist, hardened blocks from their own netlists
 scan_shift_dir = $(BUILD_DIR)/$(1)/scan_shift
@@ -86,22 +96,50 @@ reset-x-tpe_top:
 	  echo "tpe_top reset: exit $$status in $$(( $$(date +%s) - start )) s"; \
 	  test $$status -eq 0 && grep -q '^FIGURE reset_x_unknown_outputs 0$$' $(reset_x_dir)/sim.log
 
-# the same after synthesis, with the slice from its text and the kit's cell models
-reset_x_netlist_dir = $(VERIFY_DIR)/tpe_top/reset_x_netlist
+# the same after synthesis and after layout, with the kit's cell models
 cell_models = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
+
+# wrappers for the other thresholds and empty physical cells, for each NETLIST:TOP given
+reset_x_cells = PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) -c 'import sys; sys.path.insert(0, "tests"); \
+  import scan_shift_bench as bench, design_data; \
+  cells = {cell for argument in sys.argv[1:] for cell in design_data.read_verilog(*argument.split(":")).cells.values()}; \
+  models = sorted((bench.platform_folder() / "verilog" / "stdcell").glob("asap7sc7p5t_*_RVT_*.v")); \
+  print(bench.threshold_wrappers({cell for cell in cells if design_data.STANDARD_CELL.search(cell)}, \
+    bench.model_ports(models)), end="")'
+
+# $(1): folder with cells.v, $(2): name in the summary, $(3): the slice and the top
+define reset_x_run
+	start=$$(date +%s); \
+	  $(SIM_TOOL) sim $(cell_models) $(1)/cells.v $(wildcard tb/models/fakeram*.sv) \
+	    $(3) tb/tpe_reset_x_tb.sv --top tpe_reset_x_tb -nospecify \
+	    --threads 1 > $(1)/sim.log 2>&1; status=$$?; \
+	  grep -h 'unknown\|released\|^FIGURE' $(1)/sim.log; \
+	  echo "$(2): exit $$status in $$(( $$(date +%s) - start )) s"; \
+	  test $$status -eq 0 && grep -q '^FIGURE reset_x_unknown_outputs 0$$' $(1)/sim.log
+endef
+
+# synthesized top, slice from its text
+reset_x_netlist_dir = $(VERIFY_DIR)/tpe_top/reset_x_netlist
 
 reset-x-tpe_top-netlist: $(BUILD_DIR)/tpe_top/1_synth.v
 	mkdir -p $(reset_x_netlist_dir)
-	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) -c 'import sys; sys.path.insert(0, "tests"); \
-	  import scan_shift_bench as bench, design_data; \
-	  cells = set(design_data.read_verilog(sys.argv[1], "tpe_top").cells.values()); \
-	  models = sorted((bench.platform_folder() / "verilog" / "stdcell").glob("asap7sc7p5t_*_RVT_*.v")); \
-	  print(bench.threshold_wrappers({cell for cell in cells if design_data.STANDARD_CELL.search(cell)}, \
-	    bench.model_ports(models)), end="")' $< > $(reset_x_netlist_dir)/cells.v
-	start=$$(date +%s); \
-	  $(SIM_TOOL) sim $(cell_models) $(reset_x_netlist_dir)/cells.v $(wildcard tb/models/fakeram*.sv) \
-	    $(tpe_slice_SOURCES) $< tb/tpe_reset_x_tb.sv --top tpe_reset_x_tb -nospecify \
-	    --threads 1 > $(reset_x_netlist_dir)/sim.log 2>&1; status=$$?; \
-	  grep -h 'unknown\|released\|^FIGURE' $(reset_x_netlist_dir)/sim.log; \
-	  echo "tpe_top netlist reset: exit $$status in $$(( $$(date +%s) - start )) s"; \
-	  test $$status -eq 0 && grep -q '^FIGURE reset_x_unknown_outputs 0$$' $(reset_x_netlist_dir)/sim.log
+	$(reset_x_cells) $<:tpe_top > $(reset_x_netlist_dir)/cells.v
+	$(call reset_x_run,$(reset_x_netlist_dir),tpe_top netlist reset,$(tpe_slice_SOURCES) $<)
+
+# final top with the final slice
+# Layout stitches the chains to scan_out, and some chains end on registers without a reset, which
+# leave scan_out unknown while scan_en is low. A copy of the netlist ties scan_out low as the text
+# does, which the equivalence check also takes as the functional port. It must cut one driver for
+# each bit of the port.
+reset_x_final_dir = $(VERIFY_DIR)/tpe_top/reset_x_final
+tie_scan_out = my ($$high) = /^\s*output \[(\d+):0\] scan_out;/m or die "no scan_out port\n"; \
+  my $$width = $$high + 1; \
+  my $$cut = s/\.Y\(scan_out\[(\d+)\]\)/.Y(scan_chain_end[$$1])/g; \
+  $$cut == $$width or die "cut $$cut drivers of scan_out, not $$width\n"; \
+  s/^(\s*output \[\d+:0\] scan_out;)/$$1\n wire [$$high:0] scan_chain_end;\n assign scan_out = $$width\x27b0;/m;
+
+reset-x-tpe_top-final: $(BUILD_DIR)/tpe_top/8_final.v $(BUILD_DIR)/tpe_slice/8_final.v
+	mkdir -p $(reset_x_final_dir)
+	perl -0pe '$(tie_scan_out)' $< > $(reset_x_final_dir)/netlist.v
+	$(reset_x_cells) $(reset_x_final_dir)/netlist.v:tpe_top $(word 2,$^):tpe_slice > $(reset_x_final_dir)/cells.v
+	$(call reset_x_run,$(reset_x_final_dir),tpe_top final netlist reset,$(word 2,$^) $(reset_x_final_dir)/netlist.v)
