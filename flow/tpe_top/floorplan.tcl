@@ -1,13 +1,14 @@
 # die
-# Two columns of four slices around the spine, 10 um channels between the rows and along the south
-# edge, and nothing beyond the slices elsewhere. The spine is 23 times the 1.728 um grid (39.7 um),
-# so both columns stay on the slices' own grid; the channels are 19 rows (10.26 um).
+# Two columns of four slices around the spine, a channel between the rows and one along the south
+# edge, and nothing beyond the slices elsewhere. The spine is 23 times the 1.728 um grid (39.744 um),
+# so both columns stay on the slices' own grid. The channels are 36 cell rows (9.72 um), under the
+# specification's 10 um.
 set slice [[ord::get_db] findMaster tpe_slice]
 set microns [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 set slice_width [expr {[$slice getWidth] / $microns}]
 set slice_height [expr {[$slice getHeight] / $microns}]
 set spine 39.744
-set channel 10.26
+set channel 9.72
 set die_width [expr {2 * $slice_width + $spine}]
 set die_height [expr {4 * $slice_height + 4 * $channel}]
 set die_area [list 0 0 $die_width $die_height]

@@ -47,11 +47,20 @@ set bump_pad 20.0
 set slice [[ord::get_db] findMaster tpe_slice]
 set microns [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 set slice_width [expr {[$slice getWidth] / $microns}]
-set slice_height [expr {[$slice getHeight] / $microns}]
-set channel 10.26
 set spine 39.744
-set middle_channel [expr {$channel + 2 * $slice_height + $channel}]
-set host_edge [format "left:%.3f-%.3f" $middle_channel [expr {$middle_channel + $channel}]]
+
+# The host edge is read from the placed slices. The floorplan snaps them down to the M4 grid, so
+# the nominal channel would reach under the row above it.
+set slice_rows {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "tpe_slice"} {
+    set box [$inst getBBox]
+    dict set slice_rows [expr {[$box yMin] / $microns}] [expr {[$box yMax] / $microns}]
+  }
+}
+set row_bottoms [lsort -real [dict keys $slice_rows]]
+set middle_channel [list [dict get $slice_rows [lindex $row_bottoms 1]] [lindex $row_bottoms 2]]
+set host_edge [format "left:%.3f-%.3f" {*}$middle_channel]
 set spine_north [format "top:%.3f-%.3f" $slice_width [expr {$slice_width + $spine}]]
 set spine_south [format "bottom:%.3f-%.3f" $slice_width [expr {$slice_width + $spine}]]
 
