@@ -25,6 +25,7 @@ TARGETS = {
                       ("test_mode", "south"), ("scan_*", "south")],
         "corner_pins": [("clk_core", 20.0)],
         "slices": ("tpe_slice", 4),
+        "channel_max_um": 10.0,
         "chains": {32: "clk_core", 33: "clk_core", 34: "clk_fabric", 35: "tck"},
         "block_chains": ("tpe_slice", 4, "slice_id"),
     },
@@ -222,6 +223,34 @@ def check_slices(report, design, library, targets, blocks):
     report.check("slice columns", passed, detail + f" (expected {rows} rows, west R0 and east MY)")
 
 
+def check_channels(report, design, library, targets, blocks):
+    master, _ = targets["slices"]
+    limit = targets["channel_max_um"]
+    rows = {}
+    for component in blocks:
+        if component.master == master:
+            _, bottom, _, top = component_box(design, library, component)
+            rows[bottom] = max(top, rows.get(bottom, top))
+    if len(rows) < 2:
+        report.check("channels", False, f"{len(rows)} rows of {master}, so no channel between rows")
+        return
+
+    channels = []
+    below = design.die[1]
+    for number, bottom in enumerate(sorted(rows)):
+        name = "south" if number == 0 else f"rows {number - 1}-{number}"
+        channels.append((name, design.microns(bottom - below)))
+        below = rows[bottom]
+    wide = [f"{name} {width:.3f} um" for name, width in channels if width > limit]
+    overlapping = [name for name, width in channels if width < 0]
+    detail = ", ".join(f"{name} {width:.3f}" for name, width in channels) + f" um, at most {limit} um"
+    if wide:
+        detail += f"; too wide: {', '.join(wide)}"
+    if overlapping:
+        detail += f"; overlapping: {', '.join(overlapping)}"
+    report.check("channels", not wide and not overlapping, detail)
+
+
 def check_chains(report, netlist, targets, settings):
     expected = dict(targets["chains"])
     flow_chains = {}
@@ -325,6 +354,8 @@ def main():
     check_orientations(report, blocks)
     if "slices" in targets:
         check_slices(report, design, library, targets, blocks)
+    if "channel_max_um" in targets:
+        check_channels(report, design, library, targets, blocks)
     check_chains(report, design.netlist(library), targets, settings)
     check_layers(report, design, targets, settings)
     return 1 if report.failures else 0

@@ -64,8 +64,9 @@ def test_floorplan_needs_the_kit():
 
 
 def test_floorplan_top_passes():
-    passes("check_floorplan.py", "tpe_top", CASES / "floorplan_top.def",
-           "--settings", CASES / "floorplan_top.tcl", *CASE_LEF)
+    output = passes("check_floorplan.py", "tpe_top", CASES / "floorplan_top.def",
+                    "--settings", CASES / "floorplan_top.tcl", *CASE_LEF)
+    assert "ok   channels: south 1.080, rows 0-1 1.080, rows 1-2 1.080, rows 2-3 1.080 um" in output
 
 
 def test_floorplan_top_sides_fail():
@@ -73,6 +74,17 @@ def test_floorplan_top_sides_fail():
                    "--settings", CASES / "floorplan_top.tcl", *CASE_LEF, message="FAIL slice columns")
     assert "FAIL pin edge host_*: 1 of 2 off the west edge" in output
     assert "FAIL pin clk_core corner" in output
+
+
+@pytest.mark.parametrize("case, message", [
+    ("floorplan_top_channel.def", "too wide: rows 1-2 11.160 um"),
+    ("floorplan_top_south.def", "too wide: south 11.160 um"),
+])
+def test_floorplan_top_channel_fails(case, message):
+    output = fails("check_floorplan.py", "tpe_top", CASES / case, "--settings", CASES / "floorplan_top.tcl",
+                   *CASE_LEF, message="FAIL channels")
+    assert message in output
+    assert output.count("FAIL") == 1, output
 
 
 def test_floorplan_top_chains_fail():
