@@ -1,0 +1,104 @@
+# hand-off views of each level, collected from its final layout
+HANDOFF_DIR = $(BUILD_DIR)/handoff
+HANDOFF_WORK = $(BUILD_DIR)/handoff-work
+HANDOFF_MODES = func shift bist
+HANDOFF_CORNERS = slow typical fast
+
+handoff_files = $(1).gds $(1).lef $(1).v $(1).spef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) \
+  $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
+handoff_block_lefs = $(foreach block,$($(1)_BLOCKS),$(HANDOFF_DIR)/$(block)/$(block).lef)
+handoff_block_libs = $(foreach block,$($(1)_BLOCKS),$(HANDOFF_DIR)/$(block)/$(block)_$(2).lib)
+
+.PHONY: handoff handoff-check
+
+handoff: $(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(level)/manifest.txt)
+
+# The final files are read by their content and are no prerequisites, so that a hand-off never starts
+# the layout. A level that is not built stops the hand-off at its first missing file.
+handoff_finals = $(addprefix $(BUILD_DIR)/$(1)/,8_final.odb 8_final.v 8_final.gds)
+
+$(HANDOFF_WORK)/tpe_top/inputs.hash: $(call handoff_block_lefs,tpe_top) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_block_libs,tpe_top,$(corner)))
+$(HANDOFF_WORK)/%/inputs.hash: constraints/%.sdc flow/setup.tcl flow/corners.tcl flow/views.tcl \
+  flow/handoff_sdc.tcl flow/handoff_figures.tcl FORCE
+	@mkdir -p $(@D)
+	@md5sum $(call handoff_finals,$*) $(filter-out FORCE,$^) > $@.new || \
+	  { rm -f $@.new; echo "hand-off of $*: the level is not built (make $*-final)"; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+handoff_env = LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SDC=constraints/$*.sdc
+
+# The flow's views script reads the final database through a link in the work folder and writes its
+# 9_views there, which leaves the level's own views alone. One session a corner, as in the flow.
+$(HANDOFF_WORK)/%/views.done: $(HANDOFF_WORK)/%/inputs.hash
+	rm -rf $(@D)/9_views $(@D)/8_final.odb
+	mkdir -p $(@D)/9_views
+	ln -s $(abspath $(BUILD_DIR)/$*/8_final.odb) $(@D)/8_final.odb
+	$(handoff_env) RESULTS=$(@D) SIGNOFF_MODE=func CORNER=fast \
+	  LIBS='$(FAST_LIBS) $(call handoff_block_libs,$*,fast)' $(RUN_LAYOUT) flow/views.tcl > $(@D)/9_views/fast.log 2>&1
+	$(handoff_env) RESULTS=$(@D) SIGNOFF_MODE=func CORNER=typical \
+	  LIBS='$(TYPICAL_LIBS) $(call handoff_block_libs,$*,typical)' \
+	  $(RUN_LAYOUT) flow/views.tcl > $(@D)/9_views/typical.log 2>&1
+	$(handoff_env) RESULTS=$(@D) SIGNOFF_MODE=func CORNER=slow \
+	  LIBS='$(SLOW_LIBS) $(call handoff_block_libs,$*,slow)' $(RUN_LAYOUT) flow/views.tcl > $(@D)/9_views/slow.log 2>&1
+	touch $@
+
+# Constraints of each mode as the timer holds them on the final layout, with the figures they give
+# there. They wait for the views because make remade the second of two targets behind one hash on
+# every run.
+$(HANDOFF_WORK)/%/sdc.done: $(HANDOFF_WORK)/%/views.done
+	rm -rf $(@D)/sdc
+	mkdir -p $(@D)/sdc
+	for mode in $(HANDOFF_MODES); do \
+	  $(handoff_env) RESULTS=$(BUILD_DIR)/$* SIGNOFF_MODE=$$mode \
+	    LIBS='$(SLOW_LIBS) $(call handoff_block_libs,$*,slow)' \
+	    FAST_LIBS='$(FAST_LIBS) $(call handoff_block_libs,$*,fast)' \
+	    HANDOFF_SDC=$(@D)/sdc/$*_$$mode.sdc FIGURES=$(@D)/sdc/reference_$$mode.rpt \
+	    $(RUN_LAYOUT) flow/handoff_sdc.tcl > $(@D)/sdc/$$mode.log 2>&1 || exit 1; \
+	done
+	touch $@
+
+# the delivered folder, written afresh with its manifest
+$(HANDOFF_DIR)/%/manifest.txt: $(HANDOFF_WORK)/%/views.done $(HANDOFF_WORK)/%/sdc.done
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -p $(BUILD_DIR)/$*/8_final.gds $(@D)/$*.gds
+	cp -p $(BUILD_DIR)/$*/8_final.v $(@D)/$*.v
+	cp -p $(addprefix $(HANDOFF_WORK)/$*/9_views/,$*.lef $*.spef $(foreach corner,$(HANDOFF_CORNERS),$*_$(corner).lib)) \
+	  $(@D)
+	cp -p $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$*/sdc/$*_$(mode).sdc) $(@D)
+	cd $(@D) && for file in $(call handoff_files,$*); do \
+	  echo "$$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d ' ' -f 1)"; \
+	done > $(@F).new && mv $(@F).new $(@F)
+
+$(foreach level,$(LEVELS),$(eval \
+  $(addprefix $(HANDOFF_DIR)/$(level)/,$(call handoff_files,$(level))): $(HANDOFF_DIR)/$(level)/manifest.txt ;))
+
+# read-back of each mode from the delivered files alone, in the flow's timer and in OpenROAD
+# A hardened block is read by its delivered LEF and Liberty.
+handoff_check_env = LEVEL=$* THREADS=$(THREADS) SIGNOFF_MODE=$$mode HANDOFF=$(HANDOFF_DIR)/$* \
+  LIBS='$(SLOW_LIBS) $(call handoff_block_libs,$*,slow)' FAST_LIBS='$(FAST_LIBS) $(call handoff_block_libs,$*,fast)' \
+  TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS) $(call handoff_block_lefs,$*)'
+
+$(HANDOFF_WORK)/%/readback.done: $(HANDOFF_DIR)/%/manifest.txt flow/handoff_check.tcl flow/handoff_figures.tcl
+	rm -rf $(@D)/readback
+	mkdir -p $(@D)/readback
+	for mode in $(HANDOFF_MODES); do \
+	  $(handoff_check_env) FIGURES=$(@D)/readback/layout_$$mode.rpt \
+	    $(RUN_LAYOUT) flow/handoff_check.tcl > $(@D)/readback/layout_$$mode.log 2>&1 || exit 1; \
+	  $(handoff_check_env) FIGURES=$(@D)/readback/open_$$mode.rpt \
+	    $(RUN_VIEWER) flow/handoff_check.tcl > $(@D)/readback/open_$$mode.log 2>&1 || exit 1; \
+	done
+	touch $@
+
+.PRECIOUS: $(HANDOFF_WORK)/%/inputs.hash $(HANDOFF_WORK)/%/views.done $(HANDOFF_WORK)/%/sdc.done \
+  $(HANDOFF_WORK)/%/readback.done
+
+handoff_block_netlists = $(foreach block,$($(1)_BLOCKS),--block $(block)=$(HANDOFF_DIR)/$(block)/$(block).v)
+
+handoff-check: $(foreach level,$(LEVELS),$(HANDOFF_WORK)/$(level)/readback.done)
+	status=0; \
+	$(foreach level,$(LEVELS),$(PYTHON) tests/check_handoff.py $(level) $(HANDOFF_DIR)/$(level) \
+	  --flow-report $(BUILD_DIR)/$(level)/8_final.log --work $(HANDOFF_WORK)/$(level) --modes $(HANDOFF_MODES) \
+	  $(call handoff_block_netlists,$(level)) || status=1;) \
+	exit $$status
