@@ -2,59 +2,183 @@
 Taconite-TPE integration notes
 ==============================
 
-Taconite-TPE is delivered as one hard block, ``tpe_top``, of about 362 by 470
-um in ASAP7, an outline that is derived again from each synthesis. It contains
-eight copies of the hardened partition ``tpe_slice`` in two columns of four
-either side of a central spine, slice ``2r`` in the west column and slice
-``2r + 1`` in the east column of row ``r``. The block takes its
+Taconite-TPE is delivered as one hard block, ``tpe_top``, of 392.256 by
+509.760 um in ASAP7, the outline frozen at RTL freeze. It contains eight copies
+of the hardened partition ``tpe_slice``, each 176.256 by 117.720 um, in two
+columns of four either side of a central spine, slice ``2r`` in the west column
+and slice ``2r + 1`` in the east column of row ``r``. The block takes its
 supply from bumps over its whole outline, its core clock at the SW corner, its
 host port on the west edge and its fill port on the north edge. Port behaviour
 is given in Taconite-TPE interface.
 
-Views
-=====
+The frozen height has channels of 9.72 um (18 rows) between the slice rows.
+The layout in the build still has channels of 10.26 um (19 rows) and a height
+of 511.920 um, and a hand-off made from it carries that outline.
 
-Both levels are delivered with the same set of views, built by the
-repository's hand-off target.
+Hand-off
+========
+
+``make handoff`` collects the views of both levels from their final layouts
+into ``build/handoff/tpe_top/`` and ``build/handoff/tpe_slice/``, one folder a
+level, each with a manifest. It reads the final database, netlist and GDS of
+each level where they stand and never starts the layout, so both levels must
+be built first (``make tpe_top-final``). A level's hand-off is made again when
+the content of those files, of its constraints or of the scripts changes. The
+logs and timing figures of the sessions are kept in ``build/handoff-work/``.
+The tools that run each session are listed in ``tools/README.rst``.
+
+Delivered files
+---------------
+
+Each folder holds exactly these files, where ``LEVEL`` is ``tpe_top`` or
+``tpe_slice``.
 
 .. list-table::
    :header-rows: 1
+   :widths: 26 38 36
 
-   * - View
-     - ``tpe_top``
-     - ``tpe_slice``
-   * - GDS
-     - full layout, slices and macros merged
-     - full layout
-   * - LEF
-     - abstract with pins, bump pads and obstructions
-     - abstract, as used by the top
-   * - Liberty
-     - SS 0.63 V 100 C and FF corners
-     - SS and FF corners
-   * - netlist
-     - Verilog, slices as instances
-     - Verilog
-   * - SPEF
-     - top routing, slices by their own SPEF
-     - slice routing
+   * - File
+     - Contents
+     - Made by
+   * - ``LEVEL.gds``
+     - the full layout
+     - a copy of the flow's ``8_final.gds``
+   * - ``LEVEL.lef``
+     - the abstract, with pins and obstructions
+     - the flow's views script, ``write_abstract_lef``
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing models at SS, TT and FF
+     - the flow's views script, ``write_timing_model``, one session a corner
+   * - ``LEVEL.v``
+     - the final netlist
+     - a copy of the flow's ``8_final.v``
+   * - ``LEVEL.spef``
+     - parasitics of the level's own nets
+     - the flow's views script, ``extract_parasitics`` and ``write_spef``
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_bist.sdc``
+     - the constraints of each mode
+     - ``flow/handoff_sdc.tcl``, ``write_sdc``, one session a mode
+   * - ``manifest.txt``
+     - name, size in bytes and SHA-256 of each file above, one line each
+     - the make rule, after the files are copied
+
+.. list-table:: Corners of the timing models
+   :header-rows: 1
+
+   * - File
+     - Corner
+     - Supply
+     - Temperature
+   * - ``LEVEL_slow.lib``
+     - SS
+     - 0.63 V
+     - 100 C
+   * - ``LEVEL_typical.lib``
+     - TT
+     - 0.70 V
+     - 25 C
+   * - ``LEVEL_fast.lib``
+     - FF
+     - 0.77 V
+     - 0 C
+
+The views script reads the level's final database through a link in the
+work folder and writes its views there, so the level's own ``9_views`` folder
+is left alone. The top's views are made from the slice's delivered views.
+
+Layout
+------
+
+The flow's GDS already holds the top merged with its eight slices, each from
+the slice's own GDS. The 72 SRAMs (``fakeram_256x64`` and
+``fakeram7_256x32``) are empty cells under their macro names, because the kit
+has no layout for them. The chip must replace them with the memories' own
+layout when it is assembled. The slice's GDS holds its nine SRAMs the same way.
+
+Both abstracts state ``SYMMETRY X Y``, which the views script adds so that the
+top can mirror its east column of slices. The slice's abstract obstructs M1 to M6. Its signal pins and its clock
+pin sit on the edge that faces the spine, on M4 and M6, and its supply pins are
+its M6 straps. The top's abstract obstructs M1 to M9, so no chip wire may cross
+the block. Its signals route on M1 to M7, and M8 and M9 carry power. Its supply
+pins are only the ends of its M1, M2, M6 and M8 straps at the east and west
+edges. The M9 straps under the bumps are not pins of the abstract, so the
+chip's bump map must follow the grid given in Power below.
+
+Timing
+------
+
+The timing models are written in ``func`` mode, from the constraints less the
+port driving cells, whose delay would otherwise count into every arc. The
+model generator leaves out path exceptions with ``-through`` or ``-to``, so the
+top's model is tighter than the block where such an exception applies, for
+example on ``scan_out``, which ``func`` leaves untimed. The SRAMs have a single
+typical timing view and are timed with 10% OCV in every corner, so all figures
+that rest on their models are estimates.
+
+The kit has one set of extraction rules, so one SPEF serves every corner. The
+top's SPEF covers the top's own nets, and each slice instance takes the
+slice's SPEF (``read_spef -path``). The netlists have their scan chains
+stitched and list the fill and tap cells, which have no pins.
+
+Each constraints file holds one mode as the timer holds it on the final
+layout, read from ``constraints/LEVEL.sdc`` with that mode and with the clocks
+propagated, and written out with ``write_sdc``. It needs neither the sign-off
+command's helper script nor ``SIGNOFF_MODE``. The port delays keep their
+``-reference_pin``, the register nearest the mean clock arrival that the
+source constraints pick on the routed tree. The driving cells name no library,
+so a file reads at every corner. Times are in ps and loads in fF, the kit's
+units. The files carry no comments, and the reasons for the exceptions are in
+the source constraints. The ``bist`` file equals the ``func`` file, because the
+constraints differ only in ``shift`` mode.
+
+Read-back
+---------
+
+``make handoff-check`` reads each level's folder back and fails on any of the
+following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Files
+     - Checked
+   * - manifest
+     - Every delivered file is listed once with its size and checksum, both
+       match, and the folder holds nothing else.
+   * - netlist, LEF, Liberty
+     - The pins of the abstract and of each timing model are the netlist's
+       ports, with the same directions. Each model has a time unit of 1 ps and
+       its corner's supply and temperature. The SPEF names the level.
    * - SDC
-     - one file, mode chosen by ``SIGNOFF_MODE``
-     - one file, mode chosen by ``SIGNOFF_MODE``
+     - Each file holds only plain constraints, names the level once as its
+       design, creates a clock and names no path of the build machine. No
+       constraint names a missing object in any session.
+   * - GDS
+     - The layout has the level as its only top cell, as many slices and SRAMs
+       as the netlists, no empty cell but the SRAMs, and the abstract's
+       outline to within 0.05 um.
+   * - timing
+     - A fresh session of the flow's timer reads only the delivered netlist,
+       LEF, Liberty, SPEF and SDC of each mode, with each slice by its
+       delivered LEF and Liberty as the flow times the top. Its worst setup
+       and hold slack at SS and FF are within 1 ps or 1% of those of the
+       session that wrote the constraints, and in ``func`` of the flow's final
+       report. It finds parasitics for the same drivers.
 
-The SRAM macros (``fakeram_256x64``, ``fakeram7_256x32``) have a single
-typical timing view. They are timed with 10% OCV, and all figures that rest on
-their models are estimates.
+OpenROAD reads the same files in a second session. Its figures are printed but
+not held to the bar, because the two timers differ in two ways, measured in run
+``handoff-1`` (commit ``ac5ccb2``). The
+flow's timer counts the inputs of a gate that share one net as switching
+together, which makes the slice's worst setup path 10.7 ps slower there than in
+OpenROAD. It also puts the required time at ``tdo`` in ``shift`` mode 18.3 ps
+earlier, about the 5% derate on the arrival at that output's reference pin.
+Hold agrees to within 0.1 ps.
 
-The slice abstract has the outline derived in Taconite-TPE specification,
-section Floorplan. It obstructs M1 to M6. All of its signal pins and its clock
-pin sit on the edge that faces the spine, on M4 and M6. Its supply pins are
-its M6 straps. The top places the west column at R0 and the east column at MY.
-The slice's width is a whole number of 1.728 um pitches, so both orientations
-land on the top's site and vertical track grid.
-
-The top abstract obstructs M1 to M9. Signals route on M1 to M7, and M8 and M9
-carry power. No chip wire may cross the block.
+Not delivered: the DEF, a power or drop view, noise or current-source timing
+models, a netlist with supply connections for LVS (the kit has no LVS deck),
+and constraints for the chip, whose external delays are given in Ports and
+edges below.
 
 Ports and edges
 ===============
@@ -78,14 +202,18 @@ Ports and edges
      - north
      - beside the fill port
      - M5, M7
-   * - ``clk_core``, ``rst_core_n``
+   * - ``clk_core``
+     - west
+     - at the SW corner, in the south channel
+     - M4
+   * - ``rst_core_n``
      - south
-     - at the SW corner
-     - M5, M7
+     - at the foot of the spine
+     - M7
    * - ``tck``, ``tms``, ``tdi``, ``tdo``, ``scan_en``, ``test_mode``,
        ``scan_in``, ``scan_out``
      - south
-     - along the south channel
+     - at the foot of the spine
      - M5, M7
 
 The host and fill ports are timed with the external delays of Taconite-TPE
