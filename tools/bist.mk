@@ -4,7 +4,6 @@
 bist_netlist_dir = $(VERIFY_DIR)/tpe_top/bist_netlist
 bist_netlists = $(BUILD_DIR)/tpe_top/8_final.v $(BUILD_DIR)/tpe_slice/8_final.v
 
-BIST_SEED ?= 1
 BIST_REPEAT ?= 1
 BIST_FAULT_SLICE ?= 5
 BIST_FAULT_MEMORY ?= bitmap2
@@ -15,11 +14,13 @@ BIST_FAULT_VALUE ?= 1
 bist_fault_plusargs = +fault_slice=$(BIST_FAULT_SLICE) +fault_memory=$(BIST_FAULT_MEMORY) +fault_row=$(BIST_FAULT_ROW) \
   +fault_bit=$(BIST_FAULT_BIT) +fault_value=$(BIST_FAULT_VALUE)
 
-# The TAP has no reset pin and its gates keep an unknown state, so the kit's flops and latches
-# start from a random known value (-initreg), as in silicon, and the resets do the rest.
+# Flops and latches start unknown. BIST_START=random:SEED, 0 or 1 starts them known instead, which
+# a netlist from before the TAP's reset by five TMS samples needs, because there its gates keep
+# an unknown state.
+BIST_START ?=
 bist_simulate = /usr/bin/time -f '%e s, %M kB' -o $(bist_netlist_dir)/$(1)/time.txt \
   $(SIM_TOOL) sim -f $(bist_netlist_dir)/bist_netlist.f --top bist_netlist_tb -nospecify \
-  -initreg random:$(BIST_SEED) --threads $(SIM_THREADS) +repeat=$(BIST_REPEAT) $(2) \
+  $(if $(BIST_START),-initreg $(BIST_START)) --threads $(SIM_THREADS) +repeat=$(BIST_REPEAT) $(2) \
   > $(bist_netlist_dir)/$(1)/sim.log 2>&1
 
 # The final netlists are read where they stand and are no prerequisites, so that make never
