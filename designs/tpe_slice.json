@@ -45,6 +45,9 @@
   "bench": {
     "top": "tpe_tb",
     "files": [
+      "tb/models/INVx1_ASAP7_75t_R.sv",
+      "tb/models/AOI22x1_ASAP7_75t_R.sv",
+      "rtl/tpe_reset_mux.sv",
       "rtl/tpe_reset_sync.sv",
       "rtl/tpe_skid_buffer.sv",
       "rtl/tpe_ingress.sv",
