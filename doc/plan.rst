@@ -938,25 +938,36 @@ Top
 
 The slices stand in two columns of four, west column R0 and east column MY,
 either side of a spine 23 x 1.728 = 39.744 um wide, a whole number of pitches
-that keeps the east column on track. Rows are separated by 10 um channels,
-and a 10 um channel runs along the south edge.
+that keeps the east column on track. Rows are separated by channels of at
+most 10 um, and one such channel runs along the south edge.
 
 * Width: 2 x 160.704 + 39.744 = 361.2 um, about 362 um.
 * Height: 4 x 107.19 + 3 x 10 + 10 = 468.8 um, about 470 um.
 
-With the frozen slice outline and channels of 19 rows (10.26 um) the die is
-2 x 176.256 + 39.744 = 392.256 um wide and 4 x 117.720 + 4 x 10.26 = 511.920
-um high (200,804 um2).
+With the frozen slice outline and channels of 36 cell rows (9.72 um) the die
+is 2 x 176.256 + 39.744 = 392.256 um wide and 4 x 117.720 + 4 x 9.72 =
+509.760 um high (199,956 um2). Each slice's origin is snapped down to the
+0.048 um grid of M4, so the placed channels are 9.696 um along the south edge
+and 9.72 um between the rows, and 0.024 um is left above the north row.
 
 The spine carries pipelined buses with a station at each row. Its widest
 cross-section holds about 600 signals, against 1,111 + 833 + 625 = 2,569
 vertical tracks of M3, M5 and M7 in 40 um, so it is about a quarter used.
 
 The host ports sit on the west edge at the middle channel, and the host bus
-runs east through that channel to the spine. Its 164 signals take 45% of the
-364 tracks of M4 and M6 in the 10 um channel (208 and 156). The fill port
-leaves at the north end of the spine. Its 442 signals take 30% of the 1,458
-tracks of M5 and M7 in 40 um. The test pins sit on the south edge.
+runs east through that channel to the spine. Its 164 signals take 46% of the
+354 tracks of M4 and M6 in the 9.72 um channel (202 and 152). With the pins
+two tracks apart and one pair of supply straps across the channel on M6, the
+pin placer finds 100 slots on M4 and 67 on M6. The 98 request pins keep their
+order on M4, and the 66 response pins take the other two M4 slots and 64 on
+M6, so three slots are spare. The fill port leaves at the north end of the
+spine. Its 442 signals take 30% of the 1,458 tracks of M5 and M7 in 40 um.
+The test pins sit on the south edge.
+
+The clock trunk runs along the south channel on M6 at 5.0 um, between the
+supply strap pairs that end at 1.04 um and start at 5.77 um. That gap holds 73
+M6 tracks, of which the trunk's doubled width and spacing take three, and its
+buffers sit in the 31 cell rows below the halo of the south slices.
 
 Clock structure
 ===============
@@ -1125,7 +1136,8 @@ below are named by their ``test=`` argument.
      - Content
    * - ``workload``
      - full-load allocation burst in which every lookup misses, prints its
-       accepted rate, gives the full-load activity
+       accepted rate and fails below 660 per 1,000 cycles (the full-miss
+       bound less 1% for the window), gives the full-load activity
    * - ``idle``
      - configured engine without requests, gives the idle activity
    * - ``quarter``
@@ -1159,10 +1171,15 @@ below are named by their ``test=`` argument.
        waiting misses, hits to one slice with responses held off, misses
        asked for again while their entries wait on a slow fetch
    * - ``pool_empty``
-     - a pool run dry in one slice, one free bit in every fourth word,
-       releases among allocations, a threshold write that puts a pool below,
-       free counts checked through the low-water status records, a full
-       word given back one bit at a time and emptied by one allocation
+     - four pools run dry at once, one each in slices 5, 0, 3 and 6, while
+       each of these slices' other pools still allocates, then in each dry
+       pool one free bit in every fourth word, releases among allocations, a
+       full word given back one bit at a time and emptied by one allocation,
+       and a merge into a held word, a one-hot write and a read-modify-write
+       of a listed word, whose six bits must come back as exactly six
+       allocations; threshold writes that put a pool below, with all four
+       free counts of each low-water status record checked against the
+       reference
    * - ``fill_errors``
      - RRESP errors, repeated BRESP errors, responses returned in any order,
        ready withheld on each fill channel
@@ -1183,12 +1200,32 @@ keep-outs, pin sides, macro orientation, routing layers, chains), a scan shift
 simulation through all chains, and the idle and quarter-load power ratios from
 the bench's runs on the final netlists.
 
-The TAP has no TRST, so in a four-state simulation of the synthesized netlist
-its state stays unknown, and ``tdo`` with it, because the gates of the
-next-state logic do not resolve an unknown state. A proof on the RTL shows that
-``tdo`` is 0 from the first falling edge of ``tck`` after a rising edge with
-TMS high, from any register state, and the equivalence check holds the netlist
-to the RTL.
+The TAP has no TRST. Five rising edges of ``tck`` with TMS high reach
+Test-Logic-Reset from any state, so the TAP keeps the last four TMS samples and
+forces that state on the fifth, which the gates resolve from an unknown state
+as well. ``tdo`` is cleared while the last TMS sample is high, because no
+shift state is entered or held with TMS high. Two proofs on the RTL show that
+neither term changes what the TAP does. From any register state, ``tdo`` is 0
+from the first falling edge after a rising edge with TMS high, and once four
+rising edges have passed, the state diagram leads to Test-Logic-Reset wherever
+the TMS samples force it. Each proof has a variant that must fail.
+
+The four-state reset run of the top passes on the RTL, on the synthesized
+netlist and on the routed netlist. In the routed netlist ``scan_out`` is tied
+low as in the RTL, because layout ends some chains on registers without a
+reset, which leave those pins unknown while ``scan_en`` is low.
+
+The sign-off command's comparison of the routed top with the RTL leaves five
+to seven of its 30,350 compare points to random cycles, all of them bits of
+the free-count change (``u_free_counts.change``). Synthesis builds each pool's
+change, the difference of two counts of eight bits, as one tree of full adders.
+The comparison reads the RTL as two chains of adders and a subtraction, and its
+SAT limit does not decide the middle bits across the two forms. Keeping
+``tpe_free_counts`` apart in synthesis left seven points and keeping its
+``change_next`` nets left six, and the RTL is frozen. These bits are covered by
+the equivalence checker, which proves the routed top equal to the RTL at every
+output and every slice pin, and by the sign-off command's proof that the routed
+netlist equals the synthesized one at every register.
 
 RTL freeze
 ==========
