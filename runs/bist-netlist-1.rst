@@ -6,13 +6,14 @@ netlists of ``route-4`` (``60d44c9``). The top's ``8_final.v`` was simulated wit
 ``8_final.v`` in each of its eight instances, the kit's cell models and the project's SRAM
 models. That is 36,639 cells in the top and 34,151 in each slice, 309,847 in all, without fill,
 tap and decap cells. The bench and its generator are at ``774de6a`` and the make target at
-``b38f010``. The run used the core clock at 1,111 ps, the fabric clock at 1,666 ps and ``tck``
-at 10 ns, with ``scan_en`` and ``test_mode`` at 0 and the host and fill ports idle (the ``bist``
-mode). Each run followed the procedure in Taconite-TPE interface, section Test access port. The
-TAP was reset by ``tms`` while the core and fabric resets were held, and IDCODE was read. After
-the sweep BIST_STATUS read zero. BIST_CTRL was written with start 0 and then with start 1 at
-repeat count 1, and BIST_STATUS was read until bit 80 rose, with the fail bits taken from the
-same capture.
+``b38f010``, where the flops and latches started from a random known state (seed 1). The run
+used the core clock at 1,111 ps, the fabric clock at 1,666 ps and ``tck`` at 10 ns, with
+``scan_en`` and ``test_mode`` at 0 and the host and fill ports idle (the ``bist`` mode). Each
+run followed the procedure in Taconite-TPE interface, section Test access port. The TAP was
+reset by ``tms`` while the core and fabric resets were held, and IDCODE was read. After the
+sweep BIST_STATUS read zero. BIST_CTRL was written with start 0 and then with start 1 at repeat
+count 1, and BIST_STATUS was read until bit 80 rose, with the fail bits taken from the same
+capture.
 
 The algorithm is the SRAM form of March-SONOS after *Investigation on disturbance
 characteristics and test algorithm of SONOS embedded flash memory*, sections 3.3 and 4, as
@@ -104,14 +105,51 @@ polls). The log check was seen to fail on the real logs when told the wrong plac
     FAIL the log plants faults in slice 5 bitmap2, not in slice 4 bitmap2 alone
     FAIL a fault is planted in slice 5 bitmap2
 
+Re-run on the TAP with the five-sample reset
+--------------------------------------------
+
+On ``route-4`` the runs need the random start. The TAP has no reset pin, and from unknown values
+its gates keep the state unknown, so ``tdo`` reads x from the first Test-Logic-Reset on and both
+runs fail::
+
+    FAIL the run failed: BENCH FAIL 56.9 ns: tdo is x in TAP state TEST_LOGIC_RESET
+
+``7afe3fd`` forces the TAP into Test-Logic-Reset after five samples of ``tms`` high and clears
+``tdo`` while the last sample is high. The shared build had no netlist of it yet, so the top
+was built from ``df298ba`` in this check's own build folder up to its final netlist (1 min 52 s
+and 2.4 GB on 2 threads, no router violations), beside the slice's unchanged final netlist. The
+top then held 35,073 cells without fill, tap and decap cells. Since ``232f5bb`` the target
+starts every flop and latch unknown, and ``BIST_START`` gives the random start for older
+netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top netlist
+     - Start
+     - Run 1
+     - Run 2
+   * - ``route-4`` (``60d44c9``)
+     - unknown
+     - fails, ``tdo`` unknown
+     - fails, ``tdo`` unknown
+   * - ``route-4`` (``60d44c9``)
+     - random, seed 1
+     - 72 of 72 pass
+     - slice 5 memory 6 alone
+   * - ``df298ba``
+     - unknown
+     - 72 of 72 pass, 2.6 s, 1.60 GB
+     - slice 5 memory 6 alone, 2.1 s, 1.59 GB
+
+On the new netlist every done bit read 1, and the fail bits of both runs were the same as in
+the per-slice table above. The whole target took 21 s.
+
 Not checked and weak points
 ---------------------------
 
-- The flops and latches start from a random known state (seed 1), not from unknown values. The
-  TAP has no reset pin, and run from unknown values its gates keep the state unknown, so
-  ``tdo`` reads x from the first shift (``BENCH FAIL 56.9 ns: tdo is x in TAP state
-  TEST_LOGIC_RESET``) and the check fails. This is the open item of the four-state reset run of
-  the top. Unknown values that a reset fails to clear outside the TAP are therefore not seen.
+- The top built from ``df298ba`` is this check's own build. Its timing and the sign-off checks
+  were not run on it here.
 - The simulation has no cell or wire delays (the models' timing blocks are off), so it checks
   the function of the netlists alone. The timing of the BIST paths rests on the ``bist`` mode of
   the sign-off timing.
@@ -119,5 +157,3 @@ Not checked and weak points
   stored word and read-disturb faults, which only the repeated reads find, were not planted.
 - Each make run plants one fault. Faults in the other 71 memories were not tried, apart from
   the two directories above.
-- The run was not repeated on the TAP that forces Test-Logic-Reset after five samples of
-  ``tms`` high, because no netlist of it was built.
