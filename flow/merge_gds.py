@@ -34,4 +34,7 @@ missing = [name for name in empty if not any(name.startswith(prefix) for prefix 
 if missing:
     sys.exit(f"no layout for {len(missing)} cells: {' '.join(missing[:20])}")
 print(f"{design}: {merged.cells()} cells, empty: {' '.join(empty)}")
-merged.write(output)
+# no timestamps, so that a rebuild of the same layout gives the same bytes
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+merged.write(output, options)
