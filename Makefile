@@ -32,15 +32,18 @@ early: tpe_slice-place tpe_top-place
 	signoff run signoff/tpe_top.toml --early $(BUILD_DIR)/tpe_top/5_place.def --out $(BUILD_DIR)/signoff/early-top
 
 # whole sign-off, slice first, then the project's own checks
+# --record writes each level's figures to runs/signoff.csv
+SIGNOFF_THREADS ?= 8
+SIGNOFF_ARGS ?= --record
 signoff: signoff-slice signoff-top own-checks
 signoff-slice: tpe_slice-final tpe_slice-views
-	signoff run signoff/tpe_slice.toml
+	signoff run signoff/tpe_slice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 signoff-top: signoff-slice tpe_top-final
-	signoff run signoff/tpe_top.toml
+	signoff run signoff/tpe_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 # the project's own checks of what the sign-off command does not measure
 own-checks: flat-timing flat-clock-tree cells-check floorplan-check scan-shift-tpe_slice scan-shift-tpe_top \
-  reset-x-tpe_top tap-proof power-ratio
+  reset-x-tpe_top reset-x-tpe_top-netlist reset-x-tpe_top-final tap-proof power-ratio bist-netlist
 
 cells-check: tpe_top-final
 	$(PYTHON) tests/check_cells.py $(BUILD_DIR)/tpe_slice/8_final.v --top tpe_slice
