@@ -3,17 +3,18 @@ Taconite-TPE integration notes
 ==============================
 
 Taconite-TPE is delivered as one hard block, ``tpe_top``, of 392.256 by
-509.760 um in ASAP7, the outline frozen at RTL freeze. It contains eight copies
-of the hardened partition ``tpe_slice``, each 176.256 by 117.720 um, in two
-columns of four either side of a central spine, slice ``2r`` in the west column
-and slice ``2r + 1`` in the east column of row ``r``. The block takes its
+509.760 um (199,956 um2) in ASAP7, the outline of the frozen design. It
+contains eight copies of the hardened partition ``tpe_slice``, each 176.256 by
+117.720 um, in two columns of four either side of a central spine, slice
+``2r`` in the west column and slice ``2r + 1`` in the east column of row
+``r``. The block takes its
 supply from bumps over its whole outline, its core clock at the SW corner, its
 host port on the west edge and its fill port on the north edge. Port behaviour
 is given in Taconite-TPE interface.
 
-The frozen height has channels of 9.72 um (18 rows) between the slice rows.
-The layout in the build still has channels of 10.26 um (19 rows) and a height
-of 511.920 um, and a hand-off made from it carries that outline.
+Channels of 36 cell rows (9.72 um) separate the slice rows and run along the
+south edge, and the spine between the columns is 39.744 um wide. The final
+build of the frozen design (commit ``5605c85``) has this outline.
 
 Hand-off
 ========
@@ -26,6 +27,11 @@ be built first (``make tpe_top-final``). A level's hand-off is made again when
 the content of those files, of its constraints or of the scripts changes. The
 logs and timing figures of the sessions are kept in ``build/handoff-work/``.
 The tools that run each session are listed in ``tools/README.rst``.
+
+Run ``handoff-1`` (commit ``ac5ccb2``) built and read back the hand-off of both
+levels from the ``route-4`` layout, whose top is 511.920 um high. The hand-off
+of the frozen layout is made in the same way from the final build, and it has
+not been read back yet.
 
 Delivered files
 ---------------
@@ -190,31 +196,37 @@ Ports and edges
      - Edge
      - Position
      - Layers
-   * - ``host_req_*``, ``host_rsp_*``
+   * - ``host_req_*``
      - west
-     - at the middle channel between rows 1 and 2
-     - M4, M6
+     - middle channel between rows 1 and 2, y 254.940 to 264.252 um
+     - M4
+   * - ``host_rsp_*``
+     - west
+     - middle channel between rows 1 and 2, y 255.056 to 264.272 um
+     - M6
    * - ``fill_*``
      - north
-     - at the spine
+     - at the spine, x 176.988 to 215.888 um
      - M5, M7
    * - ``clk_fabric``, ``rst_fabric_n``
      - north
-     - beside the fill port
-     - M5, M7
+     - beside the fill port, x 197.532 and 198.492 um
+     - M5
    * - ``clk_core``
      - west
-     - at the SW corner, in the south channel
+     - SW corner, in the south channel, y 4.860 um
      - M4
    * - ``rst_core_n``
      - south
-     - at the foot of the spine
-     - M7
+     - at the foot of the spine, x 193.020 um
+     - M5
    * - ``tck``, ``tms``, ``tdi``, ``tdo``, ``scan_en``, ``test_mode``,
        ``scan_in``, ``scan_out``
      - south
-     - at the foot of the spine
+     - at the foot of the spine, x 176.316 to 215.964 um
      - M5, M7
+
+The positions are the pin centres in the final layout of commit ``5605c85``.
 
 The host and fill ports are timed with the external delays of Taconite-TPE
 specification, section Timing budgets, counted from the mean clock arrival at
@@ -229,7 +241,9 @@ specification, section Clock structure, derives, so the chip can balance the
 block against the other blocks on its spine by the latency it gives at the
 pin. The trunk runs east along the south channel on M6 and north up the spine
 on M7 with a non-default rule, and it taps each slice at the middle of its
-spine edge.
+spine edge. Over every flop of both levels at SS, run ``route-5`` measured an
+insertion delay of 579.4 ps from the pin and a skew of 48.0 ps, against the
+limits of 595 ps and 100 ps.
 
 ``clk_fabric`` enters on the north edge beside the fill port and clocks only
 the fabric side of the fill master. It is asynchronous to ``clk_core``, and
@@ -243,16 +257,156 @@ clock trunk share the spine, and the chip must not route through it.
 Power
 =====
 
-VDD and VSS bumps sit on a 50 um grid over the whole block, in a checkerboard,
-63 sites in all. Each bump feeds the M9 straps under a 20 um pad. The chip's
-bump map must follow this grid. The block's static drop at 1.25 times
-full-load power is within 3% per rail, counted from the bumps. The package's
-drop is outside that figure.
+VDD and VSS bumps sit on a 50 um grid over the whole block, in a checkerboard
+of 7 columns and 9 rows centred on the outline. The first site, a VDD bump, is
+at (46.128, 54.880) um from the block's SW corner, which gives 32 VDD and 31
+VSS bumps. Each bump feeds the four M9 straps of its net under a 20 um pad.
+The chip's bump map must follow this grid.
 
-At full load each macro is counted as active at the estimates given in
-Taconite-TPE specification, section Power. The standard-cell power at idle, at
-quarter load and at full load comes from the workload runs on the routed
-design and is reported with the release.
+Power by load
+-------------
+
+The table gives the power of run ``power-3``, made by ``make power-ratio`` on
+the final netlists of commit ``5605c85`` at the typical corner, with the
+parasitics of both levels and the activity of the bench's ``idle``,
+``quarter`` and ``workload`` tests. Each SRAM that is accessed in a run's
+window counts at the estimate given in Taconite-TPE specification, section
+Power (2.0 mW for a 256x64, 1.2 mW for a 256x32), and the Liberty power of the
+kit's stand-in model comes on top. The SRAM columns are therefore estimates. A
+slice row is the mean of the eight instances.
+
+.. list-table:: Power in mW, ``power-3``, commit ``5605c85``
+   :header-rows: 1
+
+   * - Load
+     - Part
+     - Standard cells
+     - Clock tree
+     - Leakage
+     - SRAMs, estimate
+     - SRAMs, Liberty
+     - Total
+     - Active SRAMs
+   * - idle
+     - slice
+     - 0.013
+     - 0.064
+     - 0.009
+     - 0.000
+     - 1.160
+     - 1.246
+     - 0 of 9
+   * - idle
+     - top's own logic
+     - 0.623
+     - 1.606
+     - 0.012
+     - 0.000
+     - 0.000
+     - 2.240
+     - none
+   * - idle
+     - whole block
+     - 0.726
+     - 2.116
+     - 0.084
+     - 0.000
+     - 9.281
+     - 12.208
+     - 0 of 72
+   * - quarter
+     - slice
+     - 1.522
+     - 0.851
+     - 0.009
+     - 9.200
+     - 1.469
+     - 13.052
+     - 5 of 9
+   * - quarter
+     - top's own logic
+     - 1.440
+     - 1.804
+     - 0.011
+     - 0.000
+     - 0.000
+     - 3.255
+     - none
+   * - quarter
+     - whole block
+     - 13.620
+     - 8.614
+     - 0.079
+     - 73.600
+     - 11.755
+     - 107.668
+     - 40 of 72
+   * - full
+     - slice
+     - 4.707
+     - 2.483
+     - 0.008
+     - 17.200
+     - 2.410
+     - 26.809
+     - 9 of 9
+   * - full
+     - top's own logic
+     - 3.758
+     - 2.346
+     - 0.011
+     - 0.000
+     - 0.000
+     - 6.115
+     - none
+   * - full
+     - whole block
+     - 41.415
+     - 22.209
+     - 0.075
+     - 137.600
+     - 19.283
+     - 220.583
+     - 72 of 72
+
+Full-load standard-cell power (standard cells, clock tree and leakage) is
+63.70 mW. Idle takes 4.59% of it and quarter load 35.03%, against the
+specification's 15% and 40%. The activity comes from runs without cell delays,
+so glitches are not counted.
+
+Static drop
+-----------
+
+The limit is a static drop of 3% per rail at 1.25 times full-load power,
+counted from the bumps. The package's drop is outside it. The top's and a
+slice's drops add, and static drop scales linearly with current, so the sum at
+1.25 times full load is 1.25 x (top + slice). The top's figures come from run
+``route-5`` and the slice's from ``signoff-slice-3``, both at full-load power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Top, ``route-5``
+     - Slice, ``signoff-slice-3``
+     - Sum at 1.25 x full load
+     - Limit
+   * - VDD
+     - 1.19%
+     - 0.433%
+     - 2.03%
+     - 3%
+   * - VSS
+     - 0.77%
+     - 0.422%
+     - 1.49%
+     - 3%
+
+The figures of the frozen layout come from its whole sign-off run, and the
+maps of its drop at full load are ``doc/images/tpe_top_ir_vdd.png``,
+``tpe_top_ir_vss.png``, ``tpe_slice_ir_vdd.png`` and ``tpe_slice_ir_vss.png``,
+drawn by ``make ir-maps`` from that run's drop data. Each map names its run and
+commit in its title.
 
 Resets
 ======
@@ -312,3 +466,14 @@ a chain of TAPs with an instruction length of 4. BIST runs at core speed in
 idle. The procedure and the registers are given in Taconite-TPE interface,
 section Test access port. After a BIST run the block must be reset with
 ``rst_core_n`` and configured again.
+
+``make bist-netlist`` runs BIST through the TAP on the final netlists of both
+levels, with the top's netlist, the slice's netlist in each of the eight
+instances and the project's SRAM models, at the core and fabric clocks of
+``bist`` mode and with every flop and latch starting unknown. In run
+``bist-netlist-1`` the netlists were byte for byte those of the final build of
+commit ``5605c85``. Every slice read done 1 and all 72 memories passed. With a
+stuck-at bit planted in the pool 2 bitmap of slice 5, only that memory's fail
+bit was set. The simulation has no cell or wire delays, so the timing of the
+BIST paths rests on the ``bist`` mode of the sign-off timing, and the only
+fault planted was a stuck-at bit in the read data.

@@ -28,17 +28,24 @@ and placed eight times.
      - Module
      - Copies
      - Cells (estimate)
+     - Cells (synthesized)
      - Macros per copy
    * - top
      - ``tpe_top``
      - 1
      - 14,000
+     - 19,622
      - none
    * - partition
      - ``tpe_slice``
      - 8, hardened
      - 26,000
+     - 28,995
      - 8 ``fakeram_256x64``, 1 ``fakeram7_256x32``
+
+The synthesized counts are standard cells of the frozen design (commit
+``5605c85``), and `Cells as built`_ gives the reasons for the difference and
+the cells that layout adds.
 
 The top contains the host ingress and egress registers, the hash and
 configuration decoder, four spine stations (one for each row of slices), the
@@ -915,7 +922,9 @@ cells' area in place of the estimate and every flop counted as its scan twin.
 At RTL freeze the outline is frozen as derived from the 10-entry netlist
 (about 30,400 cells): the slice die is 102 x 1.728 = 176.256 um by 117.720 um
 (20,749 um2), with a core of 172.8 x 115.56 um (19,969 um2), 52.7% used at the
-start and 54.0% after placement, at 1.497:1.
+start and 54.0% after placement, at 1.497:1. The frozen design (commit
+``5605c85``) fills 53.9% of the core after placement and 55% in the final
+layout.
 
 The long side runs across the spine, so all ports sit on the 107.19 um edge
 that faces it. The macros form two clusters of four, each two columns of two
@@ -939,16 +948,29 @@ Top
 The slices stand in two columns of four, west column R0 and east column MY,
 either side of a spine 23 x 1.728 = 39.744 um wide, a whole number of pitches
 that keeps the east column on track. Rows are separated by channels of at
-most 10 um, and one such channel runs along the south edge.
+most 10 um, and one such channel runs along the south edge. The plan sized the
+die from the planning outline of the slice and channels of 10 um. The die is
+built from the frozen slice outline and channels of 36 cell rows (9.72 um).
 
-* Width: 2 x 160.704 + 39.744 = 361.2 um, about 362 um.
-* Height: 4 x 107.19 + 3 x 10 + 10 = 468.8 um, about 470 um.
+.. list-table::
+   :header-rows: 1
 
-With the frozen slice outline and channels of 36 cell rows (9.72 um) the die
-is 2 x 176.256 + 39.744 = 392.256 um wide and 4 x 117.720 + 4 x 9.72 =
-509.760 um high (199,956 um2). Each slice's origin is snapped down to the
-0.048 um grid of M4, so the placed channels are 9.696 um along the south edge
-and 9.72 um between the rows, and 0.024 um is left above the north row.
+   * - Dimension
+     - Planning estimate
+     - As built
+   * - width
+     - 2 x 160.704 + 39.744 = 361.2 um
+     - 2 x 176.256 + 39.744 = 392.256 um
+   * - height
+     - 4 x 107.19 + 3 x 10 + 10 = 468.8 um
+     - 4 x 117.720 + 4 x 9.72 = 509.760 um
+   * - area
+     - 169,331 um2
+     - 199,956 um2
+
+Each slice's origin is snapped down to the 0.048 um grid of M4, so the placed
+channels are 9.696 um along the south edge and 9.72 um between the rows, and
+0.024 um is left above the north row.
 
 The spine carries pipelined buses with a station at each row. Its widest
 cross-section holds about 600 signals, against 1,111 + 833 + 625 = 2,569
@@ -959,15 +981,172 @@ runs east through that channel to the spine. Its 164 signals take 46% of the
 354 tracks of M4 and M6 in the 9.72 um channel (202 and 152). With the pins
 two tracks apart and one pair of supply straps across the channel on M6, the
 pin placer finds 100 slots on M4 and 67 on M6. The 98 request pins keep their
-order on M4, and the 66 response pins take the other two M4 slots and 64 on
-M6, so three slots are spare. The fill port leaves at the north end of the
-spine. Its 442 signals take 30% of the 1,458 tracks of M5 and M7 in 40 um.
+order on M4, and the 66 response pins take 66 of the M6 slots, so two M4 slots
+and one M6 slot are spare (commit ``5605c85``). On ``route-5`` two response
+pins took the spare M4 slots instead. The fill port leaves at the north end of
+the spine. Its 442 signals take 30% of the 1,458 tracks of M5 and M7 in 40 um.
 The test pins sit on the south edge.
 
 The clock trunk runs along the south channel on M6 at 5.0 um, between the
 supply strap pairs that end at 1.04 um and start at 5.77 um. That gap holds 73
 M6 tracks, of which the trunk's doubled width and spacing take three, and its
 buffers sit in the 31 cell rows below the halo of the south slices.
+
+Cells as built
+--------------
+
+The requirements estimate 26,000 cells for a slice and 14,000 for the top,
+about 222,000 for the whole block. The counts below are from the build of
+commit ``5605c85``: the synthesized netlist's cell report, the placed DEF and
+the final netlist. They leave out the macros (nine SRAMs in a slice, eight
+slices in the top), and the whole block is the top plus eight slices. No decap
+cells are used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Slice
+     - Top's own
+     - Whole block
+   * - estimate
+     - 26,000
+     - 14,000
+     - 222,000
+   * - synthesized
+     - 28,995
+     - 19,622
+     - 251,582
+   * - of which registers
+     - 5,782
+     - 9,481
+     - 55,737
+   * - placed, without tap cells
+     - 31,838
+     - 25,403
+     - 280,107
+   * - final, without tap and fill cells
+     - 34,151
+     - 35,073
+     - 308,281
+   * - tap cells
+     - 3,562
+     - 5,561
+     - 34,057
+   * - fill cells
+     - 279,903
+     - 824,636
+     - 3,063,860
+   * - final, with tap and fill cells
+     - 317,616
+     - 865,270
+     - 3,406,198
+
+A slice is 2,995 cells (11.5%) above its estimate. The scoreboard depth sets
+its size. The depth trial gave 26,996 cells at 8 entries and 28,341 at 10, and
+only 10 entries keep one lookup per cycle in a single slice (890 hits per
+1,000 cycles at 8 entries, see `Flow control`_). The other 654 cells came with
+the synthesis that keeps every register of the RTL, so that the netlist pairs
+with the RTL register by register for the equivalence check, and with the RTL
+changes after the trial. The two were not measured apart.
+
+The top is 5,622 cells (40%) above its estimate, which gave no breakdown by
+unit. Registers are nearly half of its cells. The combinational cells keep no
+unit name through synthesis, so the registers of each unit are counted
+instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+   * - four spine stations
+     - 5,012
+   * - fill master, of which 1,864 in its four FIFOs
+     - 2,581
+   * - centre response merge
+     - 513
+   * - ingress
+     - 428
+   * - free-count aggregator
+     - 395
+   * - hash and configuration decoder
+     - 200
+   * - egress
+     - 138
+   * - BIST controller
+     - 103
+   * - TAP
+     - 103
+   * - reset synchronizers
+     - 8
+   * - total
+     - 9,481
+
+The stations and the fill master hold 7,593 of the registers. Each station
+buffers three transfers on the fetch, map-write and response streams of each
+of its two slices, because a registered ready needs room for two transfers
+beyond the drop of ready (`Flow control`_). Each of the fill master's four
+clock-crossing FIFOs has 8 entries. The scan flops replace the flops one for
+one after synthesis and add only the scan-enable tree below, and the four
+reset muxes are two kit cells each.
+
+Layout adds the following cells to the synthesized ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Slice, placed
+     - Slice, final
+     - Top, placed
+     - Top, final
+   * - synthesized
+     - 28,995
+     - 28,995
+     - 19,622
+     - 19,622
+   * - port buffers
+     - 400
+     - 400
+     - 599
+     - 599
+   * - scan-enable and test-mode buffer trees
+     - 329
+     - 336
+     - 582
+     - 778
+   * - slew, load and setup repair buffers
+     - 2,146
+     - 2,146
+     - 4,540
+     - 6,734
+   * - logic changed by the repairs, net
+     - -32
+     - -32
+     - 60
+     - 60
+   * - hold buffers
+     -
+     - 2,032
+     -
+     - 6,483
+   * - clock tree, with the top's trunk
+     -
+     - 274
+     -
+     - 797
+   * - total
+     - 31,838
+     - 34,151
+     - 25,403
+     - 35,073
+
+Against the estimate of about 222,000 cells, the whole block has 251,582
+after synthesis (13% more) and 280,107 once placed (26% more). Of the 58,107
+cells above the estimate at placement, 29,582 come from synthesis as given
+above and 28,525 from the layout's port buffers, scan-enable trees and repair
+buffers.
 
 Clock structure
 ===============
@@ -986,6 +1165,58 @@ for each slice's own tree from its clock pin. The south row's taps are about
 than the north row's. This exceeds the 100 ps skew limit, so the near taps are
 delayed until the eight taps arrive within about 50 ps of each other. That
 leaves about 50 ps for differences between the slices' own trees.
+
+As built (commit ``5605c85``), the trunk leaves ``clk_core`` on the west edge
+4.86 um above the SW corner and runs 196.6 um east on M6 to the middle of the
+spine, then 446 um north on M7 to the north row's tap. It has seven buffers
+(``BUFx12f``) at most 160 um apart. A tap buffer (``BUFx8``) at each row drives
+an M6 branch of about 20 um to each of its two slices' clock pins. The legs are
+longer than planned because the frozen slice is larger than the planning
+outline. The wire lengths below were measured along the routed wires of the
+final DEF. The arrivals are the tree stage's placement estimates at the slow
+corner, and an arrival at a slice's registers counts 222 ps for the slice's
+own tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Wire from the pin to the slices' clock pins (um)
+     - Arrival at the pins before balancing (ps)
+     - Delay buffers
+     - Arrival at the registers after balancing (ps)
+   * - 0, slices 0 and 1
+     - 283, 281
+     - 186
+     - 6
+     - 539.1
+   * - 1, slices 2 and 3
+     - 411, 410
+     - 228
+     - 3
+     - 512.4
+   * - 2, slices 4 and 5
+     - 540, 538
+     - 269
+     - 2
+     - 531.1
+   * - 3, slices 6 and 7
+     - 667, 665
+     - 297
+     - 0
+     - 510.2
+   * - the top's own registers
+     -
+     -
+     - 6
+     - 532.5
+
+The trunk takes about 297 ps to the north row against the 250 ps planned, and
+a slice's own tree takes 197 to 248 ps from its clock pin at the slow corner,
+well within the 345 ps left for it. Before balancing, the south row is 111 ps
+earlier than the north row. Over every flop of both levels at SS, the flat
+clock check of ``route-5`` measured an insertion delay of 579.4 ps and a skew
+of 48.0 ps, against limits of 595 ps and 100 ps.
 
 Gating has two levels. The enable of the gate at each slice's clock entry is
 ``wake``, the reset pipeline, the sweep, BIST, a change of the BIST start
@@ -1029,12 +1260,16 @@ load is the full-load workload offered at a quarter of the rate that
 
    * - Part
      - Budget
+     - ``power-3``
    * - ungated clock tree
      - about 10 units
+     - 3.33 units, with its clock gates
    * - ungated flops and leakage
      - about 5 units
+     - 1.27 units
    * - idle total (target 15)
      - below 15 units
+     - 4.59 units
 
 The ungated tree switches at the full rate when the engine is idle, so it
 cannot take a larger share than the idle target allows. With an idle floor of
@@ -1045,15 +1280,178 @@ share is checked on the first slice clock tree, before the gate positions and
 and SLVT cells are at most 25% of the cells. As built, 99.8% of the slice's
 flops and 93.8% of the top's are behind a gate.
 
+Measured power
+--------------
+
+The power check (``make power-ratio``) runs the ``workload``, ``idle`` and
+``quarter`` tests on the final netlists of both levels and analyses each run
+at the typical corner with the parasitics of both levels. The figures below
+are from run ``power-3``, on the final build of commit ``5605c85``.
+
+Standard cells are the dynamic power of the cells off the clock network, the
+clock tree is that of the buffers, inverters and gates on it, and leakage is
+that of all standard cells. An SRAM is active in a run when its chip enable is
+high for part of the window while its clock toggles. Each active SRAM counts
+at the specification's estimate, and its Liberty power, from the kit's
+stand-in model, comes on top. A slice row is the mean of the eight instances.
+
+.. list-table:: Power in mW, ``power-3``, commit ``5605c85``
+   :header-rows: 1
+
+   * - Load
+     - Part
+     - Standard cells
+     - Clock tree
+     - Leakage
+     - SRAMs, estimate
+     - SRAMs, Liberty
+     - Total
+     - Active SRAMs
+   * - idle
+     - slice
+     - 0.013
+     - 0.064
+     - 0.009
+     - 0.000
+     - 1.160
+     - 1.246
+     - 0 of 9
+   * - idle
+     - top's own logic
+     - 0.623
+     - 1.606
+     - 0.012
+     - 0.000
+     - 0.000
+     - 2.240
+     - none
+   * - idle
+     - whole block
+     - 0.726
+     - 2.116
+     - 0.084
+     - 0.000
+     - 9.281
+     - 12.208
+     - 0 of 72
+   * - quarter
+     - slice
+     - 1.522
+     - 0.851
+     - 0.009
+     - 9.200
+     - 1.469
+     - 13.052
+     - 5 of 9
+   * - quarter
+     - top's own logic
+     - 1.440
+     - 1.804
+     - 0.011
+     - 0.000
+     - 0.000
+     - 3.255
+     - none
+   * - quarter
+     - whole block
+     - 13.620
+     - 8.614
+     - 0.079
+     - 73.600
+     - 11.755
+     - 107.668
+     - 40 of 72
+   * - full
+     - slice
+     - 4.707
+     - 2.483
+     - 0.008
+     - 17.200
+     - 2.410
+     - 26.809
+     - 9 of 9
+   * - full
+     - top's own logic
+     - 3.758
+     - 2.346
+     - 0.011
+     - 0.000
+     - 0.000
+     - 6.115
+     - none
+   * - full
+     - whole block
+     - 41.415
+     - 22.209
+     - 0.075
+     - 137.600
+     - 19.283
+     - 220.583
+     - 72 of 72
+
+The judged shares are those of standard-cell power (standard cells, clock tree
+and leakage), with the SRAMs left out. Full load is 63.70 mW, idle is 2.93 mW
+(4.59%) and quarter load 22.31 mW (35.03%), against 15% and 40%. The SRAM
+estimates are not checked against any SRAM model, and a bitmap that is read
+once in the window counts at its whole estimate. The activity comes from runs
+without cell delays, so glitches are not counted, and no other corner was
+analysed.
+
 Power grid and IR drop
 ======================
 
-Bumps lie on a 50 um grid over the die, VDD and VSS in a checkerboard. A 362 x
-470 um die holds 7 x 9 = 63 sites, and the nearest bumps of one rail are 50 x
-sqrt(2) = 70.7 um apart. The top's grid runs M7 straps over the slices' M6
-pins, with M8 and M9 meshes, and each bump feeds the M9 straps under a 20 um
-pad. A slice's grid has M1 and M2 rails, M5 straps with a grid onto the SRAMs'
-M4 power pins, and M6 straps that are its power pins.
+Bumps lie on a 50 um grid over the die, VDD and VSS in a checkerboard, so the
+nearest bumps of one rail are 50 x sqrt(2) = 70.7 um apart. The planned die of
+about 362 x 470 um held 7 x 9 = 63 sites. The built die of 392.256 x 509.760
+um holds the same 7 columns and 9 rows, centred on it with the first site at
+(46.128, 54.880) um, which gives 32 VDD and 31 VSS bumps. Each bump feeds the
+four M9 straps of its net under its 20 um pad. The drop analysis of the
+sign-off command takes five feed points on each of these straps, 640 for VDD
+and 620 for VSS.
+
+The top's grid runs M7 straps over the slices' M6 pins, with M8 and M9
+meshes. A slice's grid has M1 and M2 rails, M5 straps with a finer set over
+the SRAMs that joins their M4 supply stripes, and M6 straps that are its
+supply pins. The pitch below is the distance between two straps of one net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Level
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - both
+     - 0.018
+     - 0.27, every row
+     - cell rails
+   * - M5
+     - both
+     - 0.12
+     - 5.4
+     - joins the rails to the M6 straps
+   * - M5
+     - slice, over the SRAMs
+     - 0.12
+     - 2.16
+     - joins the SRAMs' M4 stripes to the M6 straps
+   * - M6
+     - both
+     - 0.288
+     - 5.4
+     - the slice's supply pins, and the straps of the top's own cells
+   * - M7
+     - top
+     - 0.288
+     - 5.4
+     - crosses the slices' M6 pins
+   * - M8, M9
+     - top
+     - 1.5
+     - 5.0
+     - mesh from the bumps
 
 The limit is a static drop of 3% per rail at 1.25 times full-load power. The
 drop scales with current, so at full-load power it is 3 / 1.25 = 2.4%, 15.1 mV
@@ -1076,9 +1474,38 @@ Nearly all of the top's current flows into the slices, so most of the top's
 drop lies along the slices' M6 pins between the crossings of the top's M7
 straps, and then in the M8 and M9 meshes. The top's M7 straps therefore run
 every 5.4 um (0.288 um wide), and its M8 and M9 straps every 5 um (1.5 um
-wide), so that each bump's pad covers four straps of its net. As built, the
-top's drop at full-load power is 1.26% on VDD and 0.83% on VSS, and the
-slice's 0.43%.
+wide), so that each bump's pad covers four straps of its net.
+
+The measured drops at full-load power are below. The top's figures come from
+run ``route-5``, with each slice at the power of its own run, and the slice's
+from ``signoff-slice-3``. Because static drop scales linearly with current,
+the sum of the two levels' drops at 1.25 times full-load power is
+1.25 x (top + slice). The figures of the frozen layout will come from its
+whole sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Top, ``route-5``
+     - Slice, ``signoff-slice-3``
+     - Sum at full load
+     - Sum at 1.25 x full load
+     - Limit
+   * - VDD
+     - 1.19%
+     - 0.433%
+     - 1.62%
+     - 2.03%
+     - 3%
+   * - VSS
+     - 0.77%
+     - 0.422%
+     - 1.19%
+     - 1.49%
+     - 3%
+
+Each level also stays within its own share of the limit.
 
 Timing budgets
 ==============
@@ -1246,8 +1673,13 @@ at 10. The outlines that follow from it and join the limits are:
      - 20,749
    * - ``tpe_top``
      - 392.256
-     - 511.920
-     - 200,804
+     - 509.760
+     - 199,956
+
+The top was frozen at 511.920 um high, with channels of 38 cell rows (10.26
+um). Its channels were then narrowed to 36 rows (9.72 um) to meet the
+specification's 10 um (run ``route-5``), and the height above is that of the
+frozen design.
 
 A later change of the RTL needs a reason from a sign-off report, a review
 row or a failing test, and is recorded with it in the run records.
