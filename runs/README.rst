@@ -150,6 +150,76 @@ record of each run that decided something is in this folder.
      - 0
      - die 392.256 x 511.920 um
      - ``728d817``
+   * - route-5
+     - top
+     - final, GDS
+     - +82.5
+     - 0
+     - +14.4
+     - 0
+     - 0
+     - die 392.256 x 509.760 um
+     - ``58dc890``
+   * - power-2
+     - both
+     - power check on route-4's final netlists
+     -
+     -
+     -
+     -
+     -
+     - idle 4.79%, quarter 35.17% of 64.01 mW, every pin and routed net annotated
+     - ``0a71768``
+   * - handoff-1
+     - both
+     - hand-off views built and read back
+     - +21.7 slice, +65.5 top
+     - 0
+     - +16.9, +14.4
+     -
+     -
+     - route-4 layouts
+     - ``ac5ccb2``
+   * - bist-netlist-1
+     - top with eight slices
+     - final netlists, BIST through the TAP
+     -
+     -
+     -
+     -
+     -
+     - 72 of 72 SRAMs pass, the planted fault flagged at slice 5 memory 6 alone
+     - ``232f5bb``
+   * - drc-seeds-1
+     - slice
+     - DRC of four further draws of windows
+     -
+     -
+     -
+     -
+     - 0
+     - 107 of 216 windows covered in five draws
+     - ``541730c``
+   * - handoff-2
+     - both
+     - hand-off of the frozen design built and read back
+     - +21.7 slice, +49.9 top
+     - 0
+     - +16.9, +17.1
+     -
+     -
+     - die 392.256 x 509.760 um
+     - ``5605c85``
+   * - mutants-1
+     - slice and top
+     - bench, coverage and mutant checks
+     -
+     -
+     -
+     -
+     -
+     - slice 27 of 30 and 19 of 20, top 27 of 30 and 20 of 20 mutants caught
+     - ``5605c85``
 
 Records: ``depth_trial.rst`` (scoreboard depth), ``place-2.rst`` (first
 placement of both levels on the sized floorplan), ``signoff-slice-1.rst``
@@ -162,7 +232,11 @@ wires), ``signoff-top-1.rst`` (the first whole sign-off run of the top), ``route
 ``signoff-slice-3.rst`` (the slice signed off), ``route-4.rst`` (the top's grid for the
 static drop), ``signoff-top-3.rst`` (the top's whole sign-off runs on route-4, signoff-top-3 and
 signoff-top-4), ``power-1.rst``
-(idle and quarter-load power on the final netlists).
+(idle and quarter-load power on the final netlists), ``route-5.rst`` (channels of 9.72 um, under
+10 um), ``power-2.rst`` (every pin and net annotated, and the power table), ``handoff-1.rst`` (the
+hand-off views and their read-back), ``handoff-2.rst`` (the same on the frozen design), ``bist-netlist-1.rst`` (memory BIST through the TAP on the
+final netlists of the whole block), ``drc-seeds-1.rst`` (DRC on further draws of windows), ``mutants-1.rst`` (better tests for the
+surviving mutants).
 
 ``signoff.csv`` holds each level's main figures as the sign-off command wrote them with
 ``--record`` (the slice's from ``signoff-slice-1``, the top's from ``signoff-top-4``). Its record
