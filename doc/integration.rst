@@ -28,10 +28,12 @@ the content of those files, of its constraints or of the scripts changes. The
 logs and timing figures of the sessions are kept in ``build/handoff-work/``.
 The tools that run each session are listed in ``tools/README.rst``.
 
-Run ``handoff-1`` (commit ``ac5ccb2``) built and read back the hand-off of both
-levels from the ``route-4`` layout, whose top is 511.920 um high. The hand-off
-of the frozen layout is made in the same way from the final build, and it has
-not been read back yet.
+Run ``handoff-2`` built and read back the hand-off of both levels from the
+final build of the frozen design (commit ``5605c85``). The read-back gave the
+final report's worst setup and hold slack in every mode to 0.01 ps: +49.89 and
++17.13 ps at the top, +21.72 and +16.90 ps in the slice. The first hand-off
+(``handoff-1``) was made on the ``route-4`` layout, whose top is 511.920 um
+high.
 
 Delivered files
 ---------------
