@@ -6,7 +6,7 @@ The plan was reviewed twice before design work, from the requirements and the
 plan alone, and only faults that could be shown with a concrete case were kept.
 Rows R1 to R18 come from the first review and rows S1 to S6 from the second.
 Rows M1 to M3 come from the protocol models (Taconite-TPE models, sections
-Results and Decisions), and rows D1 to D5 from checking the RTL against
+Results and Decisions), and rows D1 to D8 from checking the RTL and layout against
 Taconite-TPE specification and Taconite-TPE interface. Bench runs are named by
 their ``test=`` argument (Taconite-TPE specification, section Verification),
 the Murphi models by file with the names of their counterexample cases in
@@ -299,5 +299,31 @@ Closed
      - The done and fail bits that the TAP captures load on the same ``tck``
        edge from held data.
      - ``bist`` (every capture, one of them in the first cycle of done)
+   * - D6
+     - The TAP has no TRST, so in a four-state simulation of the synthesized
+       top its state and ``tdo`` stayed unknown after every reset, where the
+       RTL's case statement resolved them.
+     - minor
+     - The last TMS samples force Test-Logic-Reset on the fifth high sample,
+       which the state diagram reaches anyway, and a high last sample clears
+       ``tdo``, which no shift state allows.
+     - the four-state reset runs of the RTL, the synthesized and the final
+       netlists of the top; the TAP proofs (``tdo`` settles, and the forced
+       state equals the diagram's after four edges)
+   * - D7
+     - Synthesis built each reset mux with a consensus term, so in ``func``
+       and ``bist`` the raw reset pins reached registers and clock-gate
+       enables that the synchronized resets clear.
+     - minor
+     - Each reset mux is an inverter and an AOI22 of the kit, kept apart in
+       synthesis, so that a held ``test_mode`` cuts the pin.
+     - the sign-off command's crossings check, with no crossing of kind
+       ``other`` in ``func`` and ``bist``
+   * - D8
+     - The top's channels were 10.26 um, over the specification's 10 um.
+     - minor
+     - Channels of 36 cell rows (9.72 um); the host edge is read from the
+       placed slices.
+     - the floorplan check's channel rule, on every placed top
 
 No row is open.
