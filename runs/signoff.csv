@@ -4,7 +4,7 @@ tpe_slice,bench_hit_latency_cycles,10
 tpe_slice,bench_window_end_ns,4442
 tpe_slice,bench_window_start_ns,1106
 tpe_slice,bench_workload_accepted_per_kcycle,667
-tpe_slice,cell_area_um2,4958.63
+tpe_slice,cell_area_um2,4958.7
 tpe_slice,core_area_um2,19968.8
 tpe_slice,die_area_um2,20748.9
 tpe_slice,excepted_endpoints,0
@@ -12,7 +12,7 @@ tpe_slice,exceptions,2
 tpe_slice,hold_slack_ns,0.016832
 tpe_slice,period_ns,1.111
 tpe_slice,power_mw,27.0398
-tpe_slice,setup_slack_ns,0.038939
+tpe_slice,setup_slack_ns,0.03805
 tpe_slice,synth_cells,28995
 tpe_slice,timed_endpoints,43384
 tpe_slice,wire_length_um,235647
@@ -21,16 +21,16 @@ tpe_top,bench_hit_latency_cycles,10
 tpe_top,bench_window_end_ns,4442
 tpe_top,bench_window_start_ns,1106
 tpe_top,bench_workload_accepted_per_kcycle,667
-tpe_top,cell_area_um2,6018.17
-tpe_top,core_area_um2,200804
-tpe_top,die_area_um2,200804
-tpe_top,excepted_endpoints,8186
+tpe_top,cell_area_um2,5852.11
+tpe_top,core_area_um2,199956
+tpe_top,die_area_um2,199956
+tpe_top,excepted_endpoints,6586
 tpe_top,exceptions,13
-tpe_top,hold_slack_ns,0.013842
+tpe_top,hold_slack_ns,0.017021
 tpe_top,max_delays_ns,15.222
 tpe_top,period_ns,1.111
-tpe_top,power_mw,222.224
-tpe_top,setup_slack_ns,0.048872
-tpe_top,synth_cells,19699
-tpe_top,timed_endpoints,71299
-tpe_top,wire_length_um,557144
+tpe_top,power_mw,221.924
+tpe_top,setup_slack_ns,0.05359
+tpe_top,synth_cells,19622
+tpe_top,timed_endpoints,71313
+tpe_top,wire_length_um,540837
