@@ -191,14 +191,14 @@ record of each run that decided something is in this folder.
      - 72 of 72 SRAMs pass, the planted fault flagged at slice 5 memory 6 alone
      - ``232f5bb``
    * - drc-seeds-1
-     - slice
+     - slice and top
      - DRC of four further draws of windows
      -
      -
      -
      -
      - 0
-     - 107 of 216 windows covered in five draws
+     - slice 107 of 216 windows in five draws, top at least 613 of 2,040 in two
      - ``541730c``
    * - handoff-2
      - both
@@ -220,6 +220,16 @@ record of each run that decided something is in this folder.
      -
      - slice 27 of 30 and 19 of 20, top 27 of 30 and 20 of 20 mutants caught
      - ``5605c85``
+   * - make-signoff-1
+     - both
+     - clean checkout to GDS, whole sign-off and own checks, SIGNOFF PASS at both levels
+     - +38.1 slice, +53.6 top
+     - 0
+     - +16.8, +17.0
+     - 0
+     - 0
+     - die 392.256 x 509.760 um
+     - ``5605c85``
 
 Records: ``depth_trial.rst`` (scoreboard depth), ``place-2.rst`` (first
 placement of both levels on the sized floorplan), ``signoff-slice-1.rst``
@@ -236,8 +246,8 @@ signoff-top-4), ``power-1.rst``
 10 um), ``power-2.rst`` (every pin and net annotated, and the power table), ``handoff-1.rst`` (the
 hand-off views and their read-back), ``handoff-2.rst`` (the same on the frozen design), ``bist-netlist-1.rst`` (memory BIST through the TAP on the
 final netlists of the whole block), ``drc-seeds-1.rst`` (DRC on further draws of windows), ``mutants-1.rst`` (better tests for the
-surviving mutants).
+surviving mutants), ``make-signoff-1.rst`` (the whole sign-off of a clean checkout).
 
 ``signoff.csv`` holds each level's main figures as the sign-off command wrote them with
-``--record`` (the slice's from ``signoff-slice-1``, the top's from ``signoff-top-4``). Its record
+``--record`` (both levels' from ``make-signoff-1``). Its record
 check holds every whole run within 2% of them.
