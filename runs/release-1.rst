@@ -24,4 +24,4 @@ Every figure lay within the record check's 2% of ``make-signoff-1``.
 Top
 ---
 
-TOP_RELEASE
+The top's release run had not finished at this commit.
