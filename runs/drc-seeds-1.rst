@@ -91,5 +91,7 @@ The top is the frozen design's (GDS SHA-256 ``c28c05b9…``, the same bytes that
 
 Seed 1 passed (``PASS drc 3 of 3 items passed``, 5,835 s on 3 threads). Two draws covered at
 least 613 of the top's 2,040 windows; the count by centre merges a few neighbouring windows, so
-it is a lower bound. Seeds 2, 3 and 4 were still running when this record was written, each at
-about 1.5 to 2 hours on 3 threads beside other work, and are not counted here.
+it is a lower bound. Seeds 2 and 3 were stopped unfinished, after 154 and 262 of their 408 windows, to free the cores
+for the top's release run, and seed 4 was never started. At about 43 core-seconds a window, a
+draw of the top takes 1.6 hours on 3 threads. Their partial results were not judged and are not
+counted here, so the top's DRC rests on two draws of windows.
