@@ -230,6 +230,16 @@ record of each run that decided something is in this folder.
      - 0
      - die 392.256 x 509.760 um
      - ``5605c85``
+   * - release-1
+     - both
+     - release runs of the sign-off command, SIGNOFF PASS at both levels
+     - +38.1 slice, +53.6 top
+     - 0
+     - +16.8, +17.0
+     - 0
+     - 0
+     - die 392.256 x 509.760 um
+     - ``3689ac2``
 
 Records: ``depth_trial.rst`` (scoreboard depth), ``place-2.rst`` (first
 placement of both levels on the sized floorplan), ``signoff-slice-1.rst``
@@ -246,7 +256,8 @@ signoff-top-4), ``power-1.rst``
 10 um), ``power-2.rst`` (every pin and net annotated, and the power table), ``handoff-1.rst`` (the
 hand-off views and their read-back), ``handoff-2.rst`` (the same on the frozen design), ``bist-netlist-1.rst`` (memory BIST through the TAP on the
 final netlists of the whole block), ``drc-seeds-1.rst`` (DRC on further draws of windows), ``mutants-1.rst`` (better tests for the
-surviving mutants), ``make-signoff-1.rst`` (the whole sign-off of a clean checkout).
+surviving mutants), ``make-signoff-1.rst`` (the whole sign-off of a clean checkout), ``release-1.rst`` (the release
+runs of both levels).
 
 ``signoff.csv`` holds each level's main figures as the sign-off command wrote them with
 ``--record`` (both levels' from ``make-signoff-1``). Its record
