@@ -18,3 +18,9 @@ RUN_GDS_MERGE = $(PYTHON_EXE)
 # the power check's netlist runs go through a hook, and its analysis is a layout session
 RUN_POWER_SIM = $(CURDIR)/tools/power_sim.sh
 RUN_POWER_ANALYSIS = $(LAYOUT_TOOL) -no_init -threads 1 -exit
+
+# commands and Python modules of make signoff and make own-checks
+.PHONY: preflight
+preflight:
+	PYTHON='$(PYTHON)' PYTHON_EXE='$(PYTHON_EXE)' tools/preflight.sh $(SYNTH_TOOL) $(LAYOUT_TOOL) $(VIEWER_TOOL) \
+	  $(SIM_TOOL) $(EQUIV_TOOL)
