@@ -10,7 +10,7 @@ include model/model.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all test ci checks model-tests bench signoff signoff-slice signoff-top early clean own-checks cells-check \
-  floorplan-check power-ratio tap-proof ir-maps
+  floorplan-check power-ratio tap-proof scoreboard-proof ir-maps
 
 all: tpe_slice-place tpe_top-place
 
@@ -36,14 +36,21 @@ early: tpe_slice-place tpe_top-place
 SIGNOFF_THREADS ?= 8
 SIGNOFF_ARGS ?= --record
 signoff: signoff-slice signoff-top own-checks
-signoff-slice: tpe_slice-final tpe_slice-views
+signoff-slice: tpe_slice-final tpe_slice-views | preflight
 	signoff run signoff/tpe_slice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 signoff-top: signoff-slice tpe_top-final
 	signoff run signoff/tpe_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 # the project's own checks of what the sign-off command does not measure
 own-checks: flat-timing flat-clock-tree cells-check floorplan-check scan-shift-tpe_slice scan-shift-tpe_top \
-  reset-x-tpe_top reset-x-tpe_top-netlist reset-x-tpe_top-final tap-proof power-ratio bist-netlist
+  reset-x-tpe_top reset-x-tpe_top-netlist reset-x-tpe_top-final tap-proof scoreboard-proof power-ratio bist-netlist | preflight
+
+# Make takes order-only prerequisites after the others and goes past a failed one under -k, so the
+# first stage of each level and the checks that build nothing wait for the preflight as well.
+ifneq ($(filter signoff signoff-slice signoff-top own-checks,$(MAKECMDGOALS)),)
+$(foreach level,$(LEVELS),$(BUILD_DIR)/$(level)/1_synth.hash) reset-x-tpe_top tap-proof scoreboard-proof \
+  bist-netlist: | preflight
+endif
 
 cells-check: tpe_top-final
 	$(PYTHON) tests/check_cells.py $(BUILD_DIR)/tpe_slice/8_final.v --top tpe_slice
@@ -55,6 +62,9 @@ floorplan-check: tpe_top-place
 
 tap-proof:
 	$(PYTHON) -m pytest -q tests/test_tap_proof.py
+
+scoreboard-proof:
+	$(PYTHON) -m pytest -q tests/test_scoreboard_proof.py
 
 POWER_THREADS ?= 4
 power-ratio: tpe_top-final $(BUILD_DIR)/flat/tpe_top.spef
