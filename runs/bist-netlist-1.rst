@@ -115,7 +115,7 @@ runs fail::
     FAIL the run failed: BENCH FAIL 56.9 ns: tdo is x in TAP state TEST_LOGIC_RESET
 
 ``7afe3fd`` forces the TAP into Test-Logic-Reset after five samples of ``tms`` high and clears
-``tdo`` while the last sample is high. The shared build had no netlist of it yet, so the top
+``tdo`` while the last sample is high. The working build had no netlist of it yet, so the top
 was built from ``df298ba`` in this check's own build folder up to its final netlist (1 min 52 s
 and 2.4 GB on 2 threads, no router violations), beside the slice's unchanged final netlist. The
 top then held 35,073 cells without fill, tap and decap cells. Since ``232f5bb`` the target

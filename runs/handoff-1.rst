@@ -1,10 +1,11 @@
 handoff-1: the hand-off of both levels, read back
 =================================================
 
-The first hand-off was built and read back with ``make BUILD_DIR=/var/cache/tpe-hof THREADS=2
-handoff handoff-check`` at commit ``ac5ccb2``, on copies of the build of both levels: the slice
-of ``signoff-slice-3`` and the top of ``route-4``, 392.256 x 511.920 um. Both levels passed. The
-whole run took 5 min 49 s on 2 threads, at most 1.9 GB. No layout stage ran.
+The first hand-off was built and read back with ``make THREADS=2 handoff handoff-check`` at
+commit ``ac5ccb2``, with ``BUILD_DIR`` set to a folder of its own that held copies of the build of
+both levels: the slice of ``signoff-slice-3`` and the top of ``route-4``, 392.256 x 511.920 um.
+Both levels passed. The whole run took 5 min 49 s on 2 threads, at most 1.9 GB. No layout stage
+ran.
 
 Each level's folder holds the ten files of Taconite-TPE integration notes, section Hand-off, and
 a manifest (115.2 MB for the slice, 265.1 MB for the top). The read-back timed only the delivered

@@ -8,8 +8,8 @@ checks on 4 threads, on a copy of commit ``43e4103`` with the bench of commit
 ``5605c85`` (the RTL of ``43e4103`` already holds the TAP that resets after
 five TMS samples and the reset muxes built from kit cells)::
 
-    signoff run signoff/tpe_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out /var/cache/tpe-mut/signoff/slice-1
-    signoff run signoff/tpe_top.toml --only lock,design,bench,coverage,mutants -j 4 --out /var/cache/tpe-mut/signoff/top-1
+    signoff run signoff/tpe_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/slice-1
+    signoff run signoff/tpe_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/top-1
 
 Both verdicts were SIGNOFF PARTIAL with every check run passing. The slice's
 mutant check reported::
@@ -29,8 +29,8 @@ and the top's::
 
 A third run, ``top-0``, measured the top before the change, with the bench of
 ``43e4103`` on the same RTL and the same command (``--out
-/var/cache/tpe-mut/signoff/top-0``). The slice's figures before are those of
-the CI run of the bench of ``fdf2ee5`` in the shared build
+build/signoff/top-0``). The slice's figures before are those of
+the CI run of the bench of ``fdf2ee5`` in the working build
 (``ci-tpe_slice``), whose RTL the slice still has.
 
 .. list-table::

@@ -110,14 +110,15 @@ Results
      - 578.7, 47.6
      - 579.4, 48.0
 
-The route-5 figures come from the build folder ``/var/cache/tpe-fp``: the flow's own reports
-(``make tpe_top-final``), ``make floorplan-check``, ``make flat-timing flat-clock-tree`` and two
-partial runs of the sign-off command with ``-D build=/var/cache/tpe-fp``. The first ran
+The route-5 figures come from a build folder of their own, outside the working build: the flow's
+own reports (``make tpe_top-final``), ``make floorplan-check``, ``make flat-timing
+flat-clock-tree`` and two partial runs of the sign-off command with ``-D build=`` set to that
+folder. The first ran
 ``placement,macros,grid,routing,ir,slack,clocks,electrical,goals`` and the second
 ``levels,power,ir``. The drop of the first run was taken without the slices' own power (0.28%) and
 is not used. The route-4 drop and sign-off slacks come from ``signoff-top-3`` and
 ``signoff-top-4``. The slice was rebuilt in the same folder from the same inputs and came out
-identical. Its GDS differs only in the dates of its structures, so the shared build's copy was
+identical. Its GDS differs only in the dates of its structures, so the working build's copy was
 used, which is the one that the slice's own sign-off run names.
 
 Not checked
@@ -128,5 +129,5 @@ Not checked
   bench was not part of the run.
 - The global route congestion in the middle channel grew tenfold. It did not cost routing or
   timing here, but it leaves less room for a later change of the host logic.
-- The shared build still holds route-4, on which ``make floorplan-check`` now fails, until the
+- The working build still holds route-4, on which ``make floorplan-check`` now fails, until the
   top is rebuilt there.
