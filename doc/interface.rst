@@ -373,8 +373,9 @@ not freed. The ranges of the pools in use (Taconite-TPE specification, section
 Mapping and hash) must not overlap. Where they do, two slices can give out the
 same extent, and a release goes to the lowest-numbered pool whose range holds
 the extent. After a core reset all bases are 0, so each pool in use must first
-be given its own base. A new threshold takes effect at once, and a pool whose
-free count is then below it causes a status record as in `Low-water status`_.
+be given its own base. A new threshold takes effect at once, and a change of
+the pool's below flag that it causes leads to a status record as in
+`Low-water status`_.
 The system sets the fill region while no read, write or unmap is outstanding,
 for example after a core reset and before the first request. After a core reset
 all configuration is at its reset value (Taconite-TPE specification, section
@@ -435,6 +436,9 @@ Requests that meet
    * - BIST started with requests or AXI transactions outstanding
      - their outcomes are undefined until the next core reset, so BIST is
        started only with both ports idle
+   * - low-water flag changes that meet each other or a status record in
+       flight
+     - see `Low-water status`_
    * - a core or fabric reset in mid-traffic
      - see `Resets`_
 
@@ -488,14 +492,31 @@ Low-water status
 
 The top keeps an 18-bit free count for each pool, set to 8 x 16,384 by a core
 reset and decremented by every ``free_alloc`` pulse and incremented by every
-``free_release`` pulse of any slice. A pool is below its threshold while its
-count is less than the threshold, so a threshold of 0 does not report.
+``free_release`` pulse of any slice. A pulse sampled at a ``clk_core`` edge
+changes the count two edges later. A pool is below its threshold while its
+count is less than the threshold, so a threshold of 0 does not report. The
+below flag of a pool changes at the ``clk_core`` edge at which its count or
+its threshold takes a value on the other side of this comparison. A change of
+a count that leaves every flag as it was asks for no record.
 
-When any pool becomes below (its flag goes from 0 to 1, because of a count or
-a threshold change), the fill master writes one 16-byte record to the status
-address with ID 0xFF. At most one record write is outstanding. A rise seen
-while one is outstanding is written after its B. A record carries the values
-at the time it is issued.
+From Release 1.1, the fill master writes one 16-byte record to the status
+address with ID 0xFF whenever the below flag of any pool changes, whether it
+rises or falls. Release 1.0 wrote a record only when a flag rose, and bits
+[127:76] of its record were 0.
+
+At most one record write is outstanding, from its AW until its B has been
+taken. Flag changes that meet while a record is asked for or outstanding are
+merged into the next record, which is written after that B. A record carries
+the last counts and flags that have crossed to ``clk_fabric`` when it is
+issued on AW, so a merged record can show the same flags as the record before
+it, for example after a flag that rose and fell again. The flags and counts of a record cross from ``clk_core``
+together, with the flags computed from the counts and thresholds of one
+``clk_core`` cycle before the counts. While counts are changing, a record can
+therefore show a count on the other side of its threshold from its flag. Once
+the flags have stopped changing and the bound of `Record latency`_ has passed,
+the last record issued carries the current flags. The one exception is a
+fabric reset with every threshold at 0, described below. A record write that
+returns an error is not repeated.
 
 .. list-table:: Status record
    :header-rows: 1
@@ -512,8 +533,115 @@ at the time it is issued.
      - free count, pool 3
    * - [75:72]
      - below flags, pool ``p`` in bit ``72 + p``
-   * - [127:76]
+   * - [83:76]
+     - sequence number
+   * - [127:84]
      - 0
+
+The sequence number is 0 in the first record after a fabric reset and one
+more in each later record, wrapping from 255 to 0. It steps when a record is
+issued on AW, and every issued record is presented on AW and W until it is
+taken or a fabric reset comes. The records seen at the port therefore carry
+consecutive numbers between two fabric resets, and a record whose B returns
+an error still uses its number. A core reset does not change the sequence. A
+record with number 0 follows either a fabric reset or a wrap.
+
+Records after a reset
+---------------------
+
+After a fabric reset alone, one record is written if any pool has a nonzero
+threshold while the reset is applied in ``clk_core``. This recovery record
+carries number 0 and the current counts and flags, and it is written whether
+or not a pool is below. A record that was asked for or in the crossing when
+the reset came is merged into it. A record still on AW is withdrawn, and a
+record waiting for B is no longer outstanding. Exactly one record therefore
+follows the reset when no flag changes afterwards. Release 1.0 wrote this
+record only while a pool was below.
+
+If every threshold is 0 during the reset, no recovery record is written, and
+all flags are 0. A record asked for before such a reset (a flag that fell
+because its threshold was written to 0) is then either written once or lost,
+and the host can be left with a last record that still shows the old flag.
+
+A core reset alone clears the counts, thresholds and flags and asks for no
+record, and no flag can change again until a threshold is written. A record
+asked for but not yet issued is lost. A record already on AW completes its
+handshakes, and its B is taken during the drain. The sequence number is kept,
+so the next record carries the number after the last one issued.
+
+Both resets together lose every record and ask for none, and the next record
+carries number 0.
+
+Events that meet
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - flag changes while a record is asked for, in the crossing, on AW or
+       waiting for B
+     - merged into one record, written after the outstanding record's B
+   * - flags of several pools change at one ``clk_core`` edge, in either
+       direction
+     - one record
+   * - a threshold write and a change of the same pool's count at one
+       ``clk_core`` edge
+     - The flag is compared on the new count and the new threshold together.
+       A record is written only if this flag differs from the flag before the
+       edge. The value that either change alone would give counts for
+       nothing.
+   * - a flag change during a fabric reset, up to the first ``clk_core`` edge
+       after ``rst_fabric_n`` rises
+     - merged into the recovery record
+   * - a flag change at the second ``clk_core`` edge after ``rst_fabric_n``
+       rises, the edge at which the reset ends in ``clk_core``
+     - One or two records. The recovery record can show the flags from before
+       the change. The last record shows the new flags.
+   * - a flag change at a later ``clk_core`` edge
+     - a record of its own, or merged as in the first row
+   * - a fabric reset with a record in the crossing, in the fill master's
+       request, on AW or waiting for B
+     - The record is not written as such. The recovery record, number 0, is
+       written once if any threshold is nonzero.
+   * - a core reset alone with a record in the crossing or in the fill
+       master's request
+     - the record is lost and no record follows
+   * - a core reset alone with a record on AW or waiting for B
+     - the record completes and the sequence continues
+
+Record latency
+--------------
+
+The bounds below count each two-flop synchronizer as exactly two cycles of its
+clock, as in RTL simulation, and hold while neither reset is applied. They
+assume that the fabric holds ``fill_awready`` and ``fill_wready`` at 1. A
+record has priority over map writes. Each cycle in which a write already on AW
+or W waits for its handshake delays a record by one ``clk_fabric`` cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - At most
+   * - a flag change
+     - ``fill_awvalid`` of the first record whose values were taken after
+       the change
+     - 4 ``clk_core`` and 8 ``clk_fabric`` cycles, or 2 ``clk_fabric``
+       cycles after the B of the record before it is taken, whichever is
+       later
+   * - the rise of ``rst_fabric_n`` at the end of a fabric reset alone
+     - ``fill_awvalid`` of the recovery record
+     - 3 ``clk_core`` and 5 ``clk_fabric`` cycles, or 7 ``clk_fabric``
+       cycles, whichever is later
+
+The recovery record is not issued before the seventh ``clk_fabric`` edge
+after ``rst_fabric_n`` rises, because the fill port stays frozen until its
+FIFO pointers have been reset. No bound is given from the host's configure
+request of kind 2, because the request can wait at the top behind requests
+for slices without credit.
 
 Resets
 ======
@@ -544,6 +672,14 @@ cycles of the other clock.
      - 1 until all outstanding transactions have answered, the answers are
        discarded
      - 0 during the reset
+   * - status records
+     - those not yet issued are lost, one on AW or waiting for B completes,
+       none is asked for until a threshold is written
+     - those in flight are lost or merged into one recovery record, which is
+       written if any threshold is nonzero
+   * - status record sequence number
+     - kept
+     - 0 in the next record
    * - TAP, ``tdo``
      - not affected
      - not affected
@@ -554,6 +690,7 @@ have ended, and requests taken then wait in the top for credits. After a fabric
 reset the fill port issues nothing until its FIFO pointers have been reset,
 four ``clk_fabric`` cycles after the synchronized reset ends. A map write lost
 to a fabric reset is sent again before any other transaction for its extent.
+The status records of each reset are given in `Records after a reset`_.
 
 After both resets have been held for the minimum length, and TMS has been high
 for five ``tck`` cycles, none of these outputs is unknown: ``host_req_ready``,

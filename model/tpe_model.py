@@ -40,6 +40,7 @@ POOLS = 4
 EXTENTS_PER_SLICE = 16384
 PEXT_MASK = (1 << 28) - 1
 FREE_COUNT_RESET = SLICES * EXTENTS_PER_SLICE
+RELEASES = ("1.0", "1.1")
 
 # deliberate faults, used by the tests to show that they fail
 FAULTS = (
@@ -189,6 +190,122 @@ class Allocator:
         return True
 
 
+@dataclass(frozen=True)
+class StatusRecord:
+    counts: tuple
+    below: int
+    sequence: int = 0
+
+    @classmethod
+    def decode(cls, word, release="1.0"):
+        top = 76 if release == "1.0" else 84
+        if word >> top:
+            raise Mismatch(f"status record {word:032x} has bits [127:{top}] set")
+        counts = tuple((word >> (18 * pool)) & 0x3FFFF for pool in range(POOLS))
+        return cls(counts, (word >> 72) & 0xF, (word >> 76) & 0xFF)
+
+    def encode(self):
+        word = 0
+        for pool, count in enumerate(self.counts):
+            word |= count << (18 * pool)
+        return word | (self.below << 72) | (self.sequence << 76)
+
+    def describe(self):
+        counts = " ".join(str(count) for count in self.counts)
+        return f"record {self.sequence} below {self.below:04b} counts {counts}"
+
+
+# status records at the level of flag changes: the crossing's timing is left
+# out, so every change made before a record is issued is merged into it
+class LowWater:
+    def __init__(self, release="1.0"):
+        if release not in RELEASES:
+            raise ValueError(f"unknown release {release}")
+        self.release = release
+        self.sequence = 0
+        self.outstanding = False
+        self.reset_core()
+
+    def below(self):
+        flags = 0
+        for pool in range(POOLS):
+            if self.counts[pool] < self.thresholds[pool]:
+                flags |= 1 << pool
+        return flags
+
+    # counts and thresholds that change at one clock edge are compared together
+    def edge(self, deltas=None, thresholds=None):
+        before = self.below()
+        for pool, delta in (deltas or {}).items():
+            self.counts[pool] += delta
+        for pool, value in (thresholds or {}).items():
+            self.thresholds[pool] = value
+        after = self.below()
+        changed = after & ~before if self.release == "1.0" else after ^ before
+        if changed:
+            self.requested = True
+            self.optional = False
+
+    # a record on AW or waiting for B completes, the sequence is kept
+    def reset_core(self):
+        self.counts = [FREE_COUNT_RESET] * POOLS
+        self.thresholds = [0] * POOLS
+        self.requested = False
+        self.optional = False
+
+    # every record in flight is lost, but a request still held on the core
+    # side survives, so without a recovery record it may or may not be written
+    def reset_fabric(self):
+        self.outstanding = False
+        self.sequence = 0
+        if self.release == "1.0":
+            recovery = self.below() != 0
+        else:
+            recovery = any(self.thresholds)
+        if recovery:
+            self.requested = True
+            self.optional = False
+        elif self.requested:
+            self.optional = True
+
+    def reset_both(self):
+        self.reset_core()
+        self.reset_fabric()
+
+    def expected(self):
+        sequence = self.sequence if self.release == "1.1" else 0
+        return StatusRecord(tuple(self.counts), self.below(), sequence)
+
+    def issue(self):
+        if not self.requested or self.outstanding:
+            return None
+        record = self.expected()
+        self.requested = False
+        self.optional = False
+        self.outstanding = True
+        self.sequence = (self.sequence + 1) & 0xFF
+        return record
+
+    def answer(self):
+        if not self.outstanding:
+            raise Mismatch("status record B with no record outstanding")
+        self.outstanding = False
+
+    def observe(self, word):
+        seen = StatusRecord.decode(word, self.release)
+        if self.outstanding:
+            raise Mismatch(f"{seen.describe()} issued while a record is outstanding")
+        if not self.requested:
+            raise Mismatch(f"{seen.describe()} issued with no flag change or reset to report")
+        expected = self.issue()
+        if seen != expected:
+            raise Mismatch(f"got {seen.describe()}, expected {expected.describe()}")
+
+    def quiet(self):
+        if self.requested and not self.optional:
+            raise Mismatch(f"no status record for {self.expected().describe()}")
+
+
 UNKNOWN = "unknown"
 
 
@@ -209,11 +326,12 @@ class Outcome:
 
 
 class Engine:
-    def __init__(self, fault=None):
+    def __init__(self, fault=None, release="1.0"):
         if fault is not None and fault not in FAULTS:
             raise ValueError(f"unknown fault {fault}")
         self.fault = fault
         self.backing = {}
+        self.status = LowWater(release)
         self.reset_core()
 
     # state
@@ -223,6 +341,7 @@ class Engine:
         self.allocators = {}
         self.free_counts = [FREE_COUNT_RESET] * POOLS
         self.mapping = dict(self.backing)
+        self.status.reset_core()
 
     def preload(self, volume, vext, pext):
         self.backing[(volume, vext)] = pext
@@ -261,6 +380,7 @@ class Engine:
             levels = list(current.low_water)
             levels[index & 3] = request.payload & 0x3FFFF
             self.configuration = replace(current, low_water=tuple(levels))
+            self.status.edge(thresholds={index & 3: levels[index & 3]})
         elif index == 0:
             self.configuration = replace(current, fill_base=request.payload & 0x1F)
         elif index == 1:
@@ -337,10 +457,12 @@ class Engine:
         if outcome.allocation is not None:
             self.allocator(slice_id, entry.pool).take(outcome.allocation)
             self.free_counts[entry.pool] -= 1
+            self.status.edge(deltas={entry.pool: -1})
         if outcome.release is not None:
             owner, index = self.owning_pool(configuration, slice_id, outcome.release)
             if owner is not None and self.allocator(slice_id, owner).release(index):
                 self.free_counts[owner] += 1
+                self.status.edge(deltas={owner: 1})
         if request.opcode != CONFIGURE:
             self.mapping[key] = outcome.state
 
@@ -450,6 +572,7 @@ class TraceChecker:
         elif keyword == "RESET" and words[1] == "CORE":
             self.reset_core()
         elif keyword == "RESET" and words[1] == "FABRIC":
+            self.engine.status.reset_fabric()
             self.error_window()
         elif keyword == "FILL_ERROR":
             self.error_window()

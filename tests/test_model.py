@@ -13,6 +13,7 @@ from tpe_model import (  # noqa: E402
     CONFIGURED,
     ERROR,
     FAULTS,
+    FREE_COUNT_RESET,
     MAPPED,
     POOL_EMPTY,
     READ,
@@ -20,9 +21,11 @@ from tpe_model import (  # noqa: E402
     UNMAPPED,
     WRITE,
     Engine,
+    LowWater,
     Mismatch,
     Request,
     Response,
+    StatusRecord,
     TraceChecker,
     slice_of,
 )
@@ -41,6 +44,10 @@ def directory(tag, volume, valid=True, read_only=False, pool=0):
 
 def pool_base(tag, pool, base):
     return Request(CONFIGURE, tag, 0, pool, base)
+
+
+def low_water(tag, pool, level):
+    return Request(CONFIGURE, tag, 0, (2 << 8) | pool, level)
 
 
 def extents(volume, slice_id, start=0):
@@ -313,3 +320,226 @@ def replay_case(steps):
 @pytest.mark.parametrize("name", sorted(parse_cases()))
 def test_counterexample_case(name):
     replay_case(parse_cases()[name])
+
+
+# low-water status records, release 1.0 and release 1.1
+
+FULL = FREE_COUNT_RESET
+
+
+def record(below, sequence=0, counts=(FULL, FULL, FULL, FULL)):
+    return StatusRecord(tuple(counts), below, sequence)
+
+
+def written(status):
+    issued = status.issue()
+    if issued is not None:
+        status.answer()
+    return issued
+
+
+@pytest.mark.parametrize("release", ["1.0", "1.1"])
+def test_status_rise_is_reported(release):
+    status = LowWater(release)
+    status.edge(thresholds={2: FULL + 1})
+    assert written(status) == record(0b0100)
+    assert written(status) is None
+    status.quiet()
+
+
+@pytest.mark.parametrize("release, reported", [("1.0", False), ("1.1", True)])
+def test_status_fall(release, reported):
+    status = LowWater(release)
+    status.edge(thresholds={0: 10})
+    status.edge(deltas={0: -FULL + 9})
+    assert written(status) == record(0b0001, 0, (9, FULL, FULL, FULL))
+    status.edge(deltas={0: 1})
+    expected = record(0b0000, 1, (10, FULL, FULL, FULL)) if reported else None
+    assert written(status) == expected
+
+
+@pytest.mark.parametrize("release", ["1.0", "1.1"])
+def test_status_changes_merge_while_outstanding(release):
+    status = LowWater(release)
+    status.edge(thresholds={1: FULL + 1})
+    first = status.issue()
+    assert first == record(0b0010)
+    status.edge(thresholds={3: FULL + 1})
+    status.edge(deltas={0: -5})
+    assert status.issue() is None
+    status.answer()
+    sequence = 1 if release == "1.1" else 0
+    assert written(status) == record(0b1010, sequence, (FULL - 5, FULL, FULL, FULL))
+    assert written(status) is None
+
+
+def test_status_rise_and_fall_merge_into_one_record():
+    status = LowWater("1.1")
+    status.edge(thresholds={0: FULL + 1})
+    status.edge(thresholds={0: 0})
+    assert written(status) == record(0b0000)
+    assert written(status) is None
+
+
+@pytest.mark.parametrize("release", ["1.0", "1.1"])
+def test_status_threshold_and_count_at_one_edge(release):
+    status = LowWater(release)
+    status.edge(deltas={0: 100 - FULL}, thresholds={0: 100})
+    assert written(status) is None
+    # the count alone would raise the flag, together with the threshold it stays
+    status.edge(deltas={0: -1}, thresholds={0: 99})
+    assert written(status) is None
+    status.edge(deltas={0: -1})
+    assert written(status) == record(0b0001, 0, (98, FULL, FULL, FULL))
+    # the count alone would keep the flag, together with the threshold it falls
+    status.edge(deltas={0: -1}, thresholds={0: 50})
+    fall = written(status)
+    if release == "1.1":
+        assert fall == record(0b0000, 1, (97, FULL, FULL, FULL))
+    else:
+        assert fall is None
+
+
+def test_status_sequence_wraps():
+    status = LowWater("1.1")
+    numbers = []
+    for index in range(258):
+        status.edge(thresholds={0: FULL + 1 if index % 2 == 0 else 0})
+        numbers.append(written(status).sequence)
+    assert numbers == list(range(256)) + [0, 1]
+
+
+def test_status_sequence_in_the_record_word():
+    word = record(0b1001, 0xA5, (1, 2, 3, 4)).encode()
+    assert (word >> 76) & 0xFF == 0xA5
+    assert word >> 84 == 0
+    assert StatusRecord.decode(word, "1.1") == record(0b1001, 0xA5, (1, 2, 3, 4))
+    with pytest.raises(Mismatch):
+        StatusRecord.decode(word, "1.0")
+    with pytest.raises(Mismatch):
+        StatusRecord.decode(word | (1 << 84), "1.1")
+
+
+def test_status_release_10_has_no_sequence():
+    status = LowWater("1.0")
+    for index in range(3):
+        status.edge(thresholds={0: FULL + 1})
+        assert written(status).encode() >> 76 == 0
+        status.edge(thresholds={0: 0})
+
+
+@pytest.mark.parametrize("release", ["1.0", "1.1"])
+def test_status_fabric_reset_recovery(release):
+    status = LowWater(release)
+    status.edge(thresholds={0: FULL + 1})
+    for _ in range(5):
+        written(status)
+        status.edge(thresholds={0: 0})
+        status.edge(thresholds={0: FULL + 1})
+    assert status.issue() is not None
+    # the record on AW is lost, and the recovery record starts the sequence again
+    status.reset_fabric()
+    assert written(status) == record(0b0001)
+    assert written(status) is None
+
+
+@pytest.mark.parametrize("release, recovery", [("1.0", False), ("1.1", True)])
+def test_status_fabric_reset_with_no_pool_below(release, recovery):
+    status = LowWater(release)
+    status.edge(thresholds={3: 100})
+    written(status)
+    status.reset_fabric()
+    expected = record(0b0000) if recovery else None
+    assert written(status) == expected
+    status.quiet()
+
+
+def test_status_fabric_reset_with_every_threshold_zero():
+    status = LowWater("1.1")
+    status.edge(thresholds={0: FULL + 1})
+    written(status)
+    status.edge(thresholds={0: 0})
+    status.reset_fabric()
+    status.quiet()
+    assert written(status) == record(0b0000)
+
+
+@pytest.mark.parametrize("release", ["1.0", "1.1"])
+def test_status_core_reset(release):
+    status = LowWater(release)
+    status.edge(thresholds={0: FULL + 1})
+    written(status)
+    status.edge(thresholds={1: FULL + 1})
+    outstanding = status.issue()
+    status.edge(thresholds={2: FULL + 1})
+    status.reset_core()
+    # the record already issued completes, the one asked for is lost
+    status.answer()
+    assert written(status) is None
+    status.quiet()
+    status.edge(thresholds={3: FULL + 1})
+    sequence = outstanding.sequence + 1 if release == "1.1" else 0
+    assert written(status) == record(0b1000, sequence)
+
+
+def test_status_both_resets():
+    status = LowWater("1.1")
+    for pool in range(3):
+        status.edge(thresholds={pool: FULL + 1})
+        written(status)
+    status.reset_both()
+    assert written(status) is None
+    status.edge(thresholds={0: FULL + 1})
+    assert written(status) == record(0b0001, 0)
+
+
+def test_status_observe_catches_wrong_records():
+    status = LowWater("1.1")
+    with pytest.raises(Mismatch):
+        status.observe(record(0b0000).encode())
+    status.edge(thresholds={0: FULL + 1})
+    with pytest.raises(Mismatch):
+        status.observe(record(0b0001, 1).encode())
+    status = LowWater("1.1")
+    status.edge(thresholds={0: FULL + 1})
+    status.observe(record(0b0001, 0).encode())
+    status.edge(thresholds={0: 0})
+    with pytest.raises(Mismatch):
+        status.observe(record(0b0000, 1).encode())
+    status.answer()
+    status.observe(record(0b0000, 1).encode())
+    status.answer()
+    status.quiet()
+    status.edge(thresholds={1: FULL + 1})
+    with pytest.raises(Mismatch):
+        status.quiet()
+    with pytest.raises(Mismatch):
+        LowWater("1.1").answer()
+
+
+def test_status_release_is_checked():
+    with pytest.raises(ValueError):
+        LowWater("2.0")
+
+
+@pytest.mark.parametrize("release", ["1.0", "1.1"])
+def test_status_from_requests(release):
+    engine = Engine(release=release)
+    ready(engine)
+    status = engine.status
+    assert engine.run(low_water(0x10, 0, FULL - 2)) == Response(0x10, CONFIGURED)
+    first, second, third = (vext for vext, _ in zip(extents(1, 0), range(3)))
+    assert answer(engine, WRITE, 1, 1, first).status == ALLOCATED
+    assert answer(engine, WRITE, 2, 1, second).status == ALLOCATED
+    assert written(status) is None
+    assert answer(engine, WRITE, 3, 1, third).status == ALLOCATED
+    assert written(status) == record(0b0001, 0, (FULL - 3, FULL, FULL, FULL))
+    assert answer(engine, UNMAP, 4, 1, third) == Response(4, UNMAPPED, BASE + 2)
+    fall = written(status)
+    if release == "1.1":
+        assert fall == record(0b0000, 1, (FULL - 2, FULL, FULL, FULL))
+    else:
+        assert fall is None
+    engine.reset_core()
+    assert written(status) is None
+    assert engine.status.thresholds == [0, 0, 0, 0]
