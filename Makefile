@@ -5,6 +5,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/verify.mk
 include model/model.mk
+include flow/eco1.mk
 -include flow/handoff.mk
 -include tools/bist.mk
 
