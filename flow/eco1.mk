@@ -17,7 +17,7 @@ eco1-sources: $(ECO1_SRC)/rtl.done $(ECO1_SRC)/tb.done
 eco1-synth: $(ECO1_DIR)/1_synth.v
 eco1-patch: $(ECO1_DIR)/7_patch.tcl
 eco1-final: $(ECO1_DIR)/8_final.gds
-eco1-image: $(ECO1_DIR)/8_final.png
+
 
 # patched copies of the released RTL and bench
 $(ECO1_DIR)/0_rtl.hash: $(ECO1_RTL_PATCH) $(wildcard rtl/*.sv) FORCE
@@ -100,3 +100,12 @@ eco1-frozen-check: $(ECO1_DIR)/7_patch.tcl
 	  sys.exit(0 if committed == generated else "signoff/tpe_top_eco1.toml: [frozen] except differs from " + sys.argv[1])' \
 	  $(ECO1_DIR)/7_frozen.toml
 	@echo "frozen list: $$(grep -c '^  "' $(ECO1_DIR)/7_frozen.toml) cells, as the patch gives"
+
+# pictures of the ECO top: the whole die and the largest group of new cells, marked
+ECO1_IMAGE_LABEL ?= $(shell git rev-parse --short HEAD)
+$(ECO1_DIR)/8_final_eco.txt: $(ECO1_DIR)/8_final.def flow/eco1_image.tcl
+	RESULTS=$(ECO1_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS) $(call block_lefs,tpe_top)' \
+	  $(RUN_VIEWER) flow/eco1_image.tcl > $(ECO1_DIR)/8_final_eco.log 2>&1
+
+eco1-image: $(ECO1_DIR)/8_final_eco.txt flow/eco1_overlay.py
+	$(PYTHON) flow/eco1_overlay.py $< --label "$(ECO1_IMAGE_LABEL)" --out doc/images
