@@ -14,19 +14,23 @@ is given in Taconite-TPE interface.
 
 Channels of 36 cell rows (9.72 um) separate the slice rows and run along the
 south edge, and the spine between the columns is 39.744 um wide. The final
-build of the frozen design (commit ``5605c85``) has this outline.
+build of the frozen design (commit ``5605c85``) has this outline. Release 1.1
+keeps the outline and every pin, and changes only the status records that the
+block writes (`Release 1.1`_).
 
 Hand-off
 ========
 
 ``make handoff`` collects the views of both levels from their final layouts
 into ``build/handoff/tpe_top/`` and ``build/handoff/tpe_slice/``, one folder a
-level, each with a manifest. It reads the final database, netlist and GDS of
-each level where they stand and never starts the layout, so both levels must
-be built first (``make tpe_top-final``). A level's hand-off is made again when
-the content of those files, of its constraints or of the scripts changes. The
-logs and timing figures of the sessions are kept in ``build/handoff-work/``.
-The tools that run each session are listed in ``tools/README.rst``.
+level, each with a manifest, and those of the Release 1.1 top into
+``build/handoff/tpe_top_eco1/`` (`Release 1.1`_). It reads the final database,
+netlist and GDS of each level where they stand and never starts the layout, so
+both levels must be built first (``make tpe_top-final``). A level's hand-off is
+made again when the content of those files, of its constraints or of the
+scripts changes. The logs and timing figures of the sessions are kept in
+``build/handoff-work/``. The tools that run each session are listed in
+``tools/README.rst``.
 
 Run ``handoff-2`` built and read back the hand-off of both levels from the
 final build of the frozen design (commit ``5605c85``). The read-back gave the
@@ -479,3 +483,63 @@ stuck-at bit planted in the pool 2 bitmap of slice 5, only that memory's fail
 bit was set. The simulation has no cell or wire delays, so the timing of the
 BIST paths rests on the ``bist`` mode of the sign-off timing, and the only
 fault planted was a stuck-at bit in the read data.
+
+Release 1.1
+===========
+
+Release 1.1 is Release 1.0 with ECO-1, a change of the low-water status
+records made on the released top's routed layout (Taconite-TPE specification,
+section ECO-1). The slice is unchanged. No port or pin is added, removed or
+moved. The outline, the pin positions and their order, the layers, the bump
+grid, the clock entries and the timing budgets of the host and fill ports are
+those of Release 1.0, given in the sections above.
+
+The status record keeps its address, ID 0xFF, size, strobes and bits [75:0].
+The changes are below, and Taconite-TPE interface, section Low-water status,
+gives the rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - record written
+     - when the below flag of a pool rises
+     - when the below flag of any pool changes, in either direction
+   * - bits [83:76]
+     - 0
+     - sequence number
+   * - bits [127:84]
+     - 0
+     - 0
+   * - after a fabric reset alone
+     - one record while a pool is below its threshold
+     - one record, number 0, while any threshold is nonzero
+
+The sequence number is 0 in the first record after a fabric reset and one more
+in each later record, wrapping from 255 to 0, and a core reset keeps it.
+Software can therefore tell a new record from one it has already read, and it
+must not take bits [83:76] to be 0. A flag that falls, because the count has
+come back to the threshold or the threshold was lowered, now causes a record
+too, so the fill port carries a record write for each fall of a flag as well
+as for each rise, less the changes that are merged.
+
+The eight flops of the sequence counter are scan flops in the top's
+``clk_fabric`` chain (bit 34 of ``scan_in`` and ``scan_out``), which is eight
+flops longer than in Release 1.0. The other 35 chains are unchanged. Scan
+patterns for the block must be made from the Release 1.1 netlist.
+
+``make handoff`` delivers the Release 1.1 top into
+``build/handoff/tpe_top_eco1/`` from the ECO build in ``build/tpe_top_eco1``,
+which ``make eco1-final`` makes. The folder holds the files listed in
+`Delivered files`_ under the design name ``tpe_top`` (``tpe_top.gds``,
+``tpe_top.lef`` and so on), made in the same way and from the released top's
+constraints. Its timing models and constraints are made with the slice's
+delivered views, and its GDS holds the slice's own GDS, both those of Release
+1.0, so ``build/handoff/tpe_slice/`` serves both releases. ``make
+handoff-check`` reads the folder back as it does for Release 1.0. Both top
+folders hold a block named ``tpe_top``, so a chip takes one of them.
+
+The sign-off figures of Release 1.1 are kept in the README and in the run
+records.

@@ -252,6 +252,37 @@ typed from the specification, replay the counterexample cases, and show that
 each of five deliberate faults of the model (selected by ``Engine(fault)``)
 fails at least one of them.
 
+Status records
+--------------
+
+The model follows the low-water status records of either release, at the
+level of flag changes. The timing of the crossing is left out, so every change
+made before a record is issued is merged into it. The release is selected by
+``Engine(release="1.1")`` or ``LowWater("1.1")``, and ``"1.0"`` is the default.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Release 1.0
+     - Release 1.1
+   * - record asked for
+     - when a below flag rises
+     - when a below flag changes either way
+   * - bits [83:76]
+     - 0, with bits [127:76] checked to be 0
+     - sequence number, with bits [127:84] checked to be 0
+   * - recovery record after a fabric reset
+     - while a pool is below
+     - while any threshold is nonzero
+
+In Release 1.1 the sequence number is 0 after a fabric reset, steps with each
+record issued and is kept over a core reset. In both releases a record asked
+for before a fabric reset that writes no recovery record may be written or
+lost. The transaction log holds no status records, so ``--trace`` runs as
+Release 1.0 and checks none. The tests in ``tests/test_model.py`` run the
+record cases under both releases.
+
 Open points
 ===========
 

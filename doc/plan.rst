@@ -47,6 +47,10 @@ The synthesized counts are standard cells of the frozen design (commit
 ``5605c85``), and `Cells as built`_ gives the reasons for the difference and
 the cells that layout adds.
 
+Release 1.0 is this design. Release 1.1 changes the low-water status records of
+the top by an engineering change order (ECO) on the released layout
+(`ECO-1`_), and the slice stays as released.
+
 The top contains the host ingress and egress registers, the hash and
 configuration decoder, four spine stations (one for each row of slices), the
 response merge, the fill master with its asynchronous FIFOs, the free-count
@@ -532,6 +536,15 @@ waiting for B is never sent, because the entry that made the write stays live
 until its B. The fill master holds no such read itself. The transaction
 formats are given in Taconite-TPE interface, section Fill transactions.
 
+The fill master also writes the low-water status records, one at a time, from
+the counts and below flags that cross from the free-count aggregator. From
+Release 1.1 a record is asked for whenever the below flag of any pool changes,
+in either direction, and each record carries a sequence number that a counter
+on the fabric side steps at each record issued. Release 1.0 asked for a record
+only when a flag rose, and its records carried no sequence number. The record,
+its merging and its latency are specified in Taconite-TPE interface, section
+Low-water status.
+
 Full-miss throughput
 --------------------
 
@@ -675,11 +688,13 @@ Clocks and crossings
      - pin, own clock
      - two-flop synchronizer, bypassed in shift mode
 
-The free counts can change by up to 8 in one cycle, so they cross as held
-data. The core side loads a new word only after the fabric side has taken the
-previous one. The repeat count is written in the same TAP update as the start
-level or earlier, and the start edge needs at least two ``clk_core`` cycles to
-pass its synchronizer, so the count is stable when a slice takes it.
+The free counts can change by up to 8 in one cycle, so they cross as held data.
+The core side loads a new word only after the fabric side has taken the
+previous one. The sequence number of the status records (Release 1.1) is
+counted on the fabric side and does not cross. The repeat count is written in
+the same TAP update as the start level or earlier, and the start edge needs at
+least two ``clk_core`` cycles to pass its synchronizer, so the count is stable
+when a slice takes it.
 
 Resets
 ======
@@ -731,8 +746,12 @@ host was told about is lost. Fetches and map writes that the slice has not yet
 sent are sent normally. Hits continue to be answered throughout.
 
 The core side sends the free counts and below flags to the fabric side again.
-A pool that is below its threshold causes one status record after the reset,
-once the fill port is back (Taconite-TPE design review, row D2).
+From Release 1.1, one recovery record with sequence number 0 follows the
+reset, once the fill port is back, whenever any pool has a nonzero threshold,
+whether or not a pool is below. Release 1.0 wrote this record only while a pool
+was below its threshold (Taconite-TPE design review, row D2). Records in flight
+at the reset, and the case of every threshold at 0, are given in Taconite-TPE
+interface, section Records after a reset.
 
 Both resets
 -----------
@@ -1553,8 +1572,11 @@ response and, once the fill port is quiet, the backing map, and its fabric
 model fails a run on each breach of the fill port rules that it checks (ID
 reuse, a read or second write to an address with a write outstanding, sizes,
 strobes and the order of AW and W). The Python reference
-model (``model/tpe_model.py``) can check the bench's transaction log. The runs
-below are named by their ``test=`` argument.
+model (``model/tpe_model.py``) can check the bench's transaction log, and it
+models the status records of either release. The runs below are named by their
+``test=`` argument. They are the runs of the Release 1.0 bench, whose status
+record checks expect a record only on a rising flag and bits [127:76] at 0.
+The bench of Release 1.1 is given in `ECO-1`_.
 
 .. list-table::
    :header-rows: 1
@@ -1683,3 +1705,148 @@ frozen design.
 
 A later change of the RTL needs a reason from a sign-off report, a review
 row or a failing test, and is recorded with it in the run records.
+
+ECO-1 changes the top after the freeze, and ``rtl/`` keeps the source of
+Release 1.0 (`ECO-1`_).
+
+ECO-1
+=====
+
+Function
+--------
+
+ECO-1 is the change from Release 1.0 to Release 1.1. It changes only when the
+top writes low-water status records and what they carry.
+
+* A record is asked for whenever the below flag of any pool changes, in either
+  direction. Release 1.0 asked for one only when a flag rose.
+* Bits [83:76] of a record carry a sequence number, 0 in the first record
+  after a fabric reset and one more in each later record, wrapping from 255 to
+  0. Bits [127:84] stay 0.
+* After a fabric reset alone, the recovery record is written whenever any pool
+  has a nonzero threshold. Release 1.0 wrote it only while a pool was below.
+
+Taconite-TPE interface, section Low-water status, gives the exact rules. No
+port, mode or register of the TAP changes.
+
+In the free-count aggregator (``tpe_free_counts``) the record request is
+raised by any difference between the new and the old flags, and a reset of the
+crossing alone raises it again while any threshold is nonzero. The fill master
+(``tpe_fill_master``) holds the 8-bit counter ``status_sequence`` on its fabric
+side. The counter steps when a record is issued on AW, and the record takes the
+value before the step. It is clocked through its own clock gate
+(``u_sequence_gate``), enabled by a record issue or by the fabric reset. The
+reset holds the record issue low, so without the second term the counter's
+synchronous clear would never be clocked in.
+
+Method
+------
+
+ECO-1 is made on the signed-off top, and the released RTL, bench, constraints
+and flow scripts stay as they are. The change is the patch ``eco/rtl.patch``,
+which make applies to a copy of the RTL (``make eco1-final``). The level is
+named ``tpe_top_eco1`` and is built in ``build/tpe_top_eco1``, while the design
+and the GDS top cell keep the name ``tpe_top``.
+
+#. The patched top is synthesized as the released one was, with the same
+   script, constraints, libraries and kept hierarchy.
+#. The released routed netlist and the patched netlist are simulated on the
+   same random values at every register output and input port. A quarter of
+   the words are unbiased and the rest lean to ones or zeros, so that wide AND
+   and OR terms, such as the test of 72 threshold bits for zero, also take
+   both values. A register or block input whose values differ between the
+   two netlists has changed, and a net of the database with the same values
+   as a net of the patched netlist is its twin.
+#. The fan-in cone of each changed input is copied from the patched netlist
+   into a copy of the released routed database, down to nets that the database
+   already has. Each copied input takes the twin net nearest to its cell.
+#. The released gates that nothing reads once the changed inputs are moved
+   are removed.
+#. The new cells are placed near the cells that they connect to and legalized
+   with every released cell locked.
+#. Slew, capacitance, setup and hold repairs touch only the new cells and the
+   nets whose pins changed, with the released hold margin of 12 ps.
+#. The new flops are scan flops. They are stitched into the top's
+   ``clk_fabric`` chain (``scan_out[34]``) at the link nearest to them, never
+   between the two stages of a synchronizer. Their clock gate takes the leaf
+   net of the ``clk_fabric`` tree nearest to it, so the tree is not rebuilt.
+#. The nets whose pins changed lose their wires and are routed again
+   incrementally, with the new nets.
+#. The released fill cells are put back in their places, except under the new
+   cells, and the gaps that remain are filled.
+
+The slice is unchanged. The ECO top is timed and merged with the released
+slice's views (``build/tpe_slice/9_views``) and its GDS, as the released top
+was.
+
+Size and timing
+---------------
+
+The figures are those of trial 5 in run ``eco1-1``. Setup is at SS and hold at
+FF, as the sign-off command reports them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - cells copied from the patched netlist
+     -
+     - 75
+   * - new registers and clock gate
+     -
+     - 8 scan flops, 1 clock gate
+   * - repair buffers
+     -
+     - 3
+   * - released gates removed
+     -
+     - 16
+   * - released cells moved or resized
+     -
+     - 0
+   * - fill cells taken out
+     -
+     - 404
+   * - nets rerouted
+     -
+     - 239
+   * - top's own cells, final, without tap and fill cells
+     - 35,073
+     - 35,073 + 87 - 16 = 35,144
+   * - worst setup slack (ps)
+     - +53.6
+     - +53.0
+   * - worst hold slack (ps)
+     - +17.0
+     - +11.9
+
+The worst hold path is the new scan link into the first sequence flop, whose
+own clock gate makes its clock later than that of its neighbours. The
+comparison of the ECO top with the patched RTL leaves 4 of its 30,374 compare
+points to 20,000 random cycles, where Release 1.0 left five to seven of 30,350
+(`Verification`_).
+
+Sign-off
+--------
+
+The ECO top is signed off with the configuration ``tpe_top_eco1``
+(``signoff/tpe_top_eco1.toml``), which takes the released top's limits, modes,
+macros and crossings and reads the patched top's synthesized netlist and the
+ECO layout. Its frozen table compares the layout with the released top's final
+DEF. The ports, pins, pin order, outline, placement and clock tree must stay as
+released, except for the cells that it lists: the eight sequence flops and
+their clock gate, which join the clock tree, and the 16 removed gates. The
+list is the one that the patch writes, and ``make eco1-frozen-check`` compares
+the two. Its goals keep the ECO small: 84 to 100 cells added (84 from the
+patch and up to 16 repair buffers), exactly 16 removed, none moved or resized,
+and at most 280 nets rerouted. The goals were set from the patch's figures
+after the first partial runs.
+
+In run ``eco1-1`` the partial sign-off runs of trial 5 passed equivalence, the
+comparison with the RTL, the frozen, structure and crossing checks, timing in
+every mode and corner, and the layout checks. Power, drop, DRC, the bench,
+coverage and mutants were not run on the ECO top there. The bench of Release
+1.1 is a patch of the released bench (``eco/tb.patch``), which make applies to
+a copy as it does for the RTL.

@@ -116,6 +116,6 @@ The worst hold path is the new scan link from ``u_fill_master.write_data[26]`` i
 flop, which the new flops' own clock gate makes later than its neighbours. The frozen check counts
 the 16 removed gates and the nine cells that join the clock tree, which the configuration lists
 under ``except``; the fill cells taken out under the new cells are not counted. The goals on the
-ECO's figures were written from the patch's summary (84 cells, 16 removed, 140 nets whose pins
-change) with allowances for repair buffers and rewired neighbours, after these partial runs had
+ECO's figures were written from the patch's summary (84 cells, 16 removed, 226 nets whose pins
+change, 140 of them routed) with allowances for repair buffers and rewired neighbours, after these partial runs had
 shown the figures. Power, drop, DRC, the bench, coverage and mutants of the ECO were not run here.
