@@ -1,4 +1,4 @@
-.PHONY: bist-netlist
+.PHONY: bist-netlist bist-netlist-eco1
 
 # memory BIST through the TAP on the final netlists of both levels
 bist_netlist_dir = $(VERIFY_DIR)/tpe_top/bist_netlist
@@ -23,16 +23,20 @@ bist_simulate = /usr/bin/time -f '%e s, %M kB' -o $(bist_netlist_dir)/$(1)/time.
   $(if $(BIST_START),-initreg $(BIST_START)) --threads $(SIM_THREADS) +repeat=$(BIST_REPEAT) $(2) \
   > $(bist_netlist_dir)/$(1)/sim.log 2>&1
 
+# the ECO-1 top with the released slice
+bist-netlist-eco1: private bist_netlist_dir = $(VERIFY_DIR)/tpe_top_eco1/bist_netlist
+bist-netlist-eco1: private bist_netlists = $(ECO1_DIR)/8_final.v $(BUILD_DIR)/tpe_slice/8_final.v
+
 # The final netlists are read where they stand and are no prerequisites, so that make never
 # rebuilds the layout for this check.
-bist-netlist:
+bist-netlist bist-netlist-eco1:
 	@for netlist in $(bist_netlists); do \
 	  test -f $$netlist || { echo "FAIL $$netlist does not exist"; exit 1; }; \
 	done
 	rm -rf $(bist_netlist_dir)
 	mkdir -p $(bist_netlist_dir)/clean $(bist_netlist_dir)/fault
-	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) tests/bist/bist_netlist.py --top $(BUILD_DIR)/tpe_top/8_final.v \
-	  --slice $(BUILD_DIR)/tpe_slice/8_final.v --out $(bist_netlist_dir) > $(bist_netlist_dir)/generate.log 2>&1 || \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) tests/bist/bist_netlist.py --top $(word 1,$(bist_netlists)) \
+	  --slice $(word 2,$(bist_netlists)) --out $(bist_netlist_dir) > $(bist_netlist_dir)/generate.log 2>&1 || \
 	  { cat $(bist_netlist_dir)/generate.log; exit 1; }
 	failed=0; \
 	  $(call bist_simulate,clean,); status=$$?; \

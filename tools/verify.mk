@@ -7,7 +7,8 @@ SIM_THREADS ?= 2
 EQUIV_BUDGET_S ?= 3600
 
 .PHONY: $(foreach level,$(LEVELS),equiv-$(level) equiv-$(level)-final scan-shift-$(level)) reset-x-tpe_top \
-  reset-x-tpe_top-netlist reset-x-tpe_top-final
+  reset-x-tpe_top-netlist reset-x-tpe_top-final scan-shift-tpe_top_eco1 reset-x-tpe_top_eco1 \
+  reset-x-tpe_top_eco1-netlist reset-x-tpe_top_eco1-final
 
 comma := ,
 empty :=
@@ -72,29 +73,43 @@ $(addsuffix -final,$(addprefix equiv-,$(LEVELS))): equiv-%-final: $(BUILD_DIR)/%
 scan_shift_dir = $(BUILD_DIR)/$(1)/scan_shift
 scan_shift_blocks = $(foreach block,$($(1)_BLOCKS),--block $(block)=$(BUILD_DIR)/$(block)/5_place.v)
 
+# $(1): netlist, $(2): its blocks, $(3): folder of the run, $(4): name in the summary
+define scan_shift_run
+	rm -rf $(3)
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) tests/scan_shift_bench.py $(1) \
+	  $(2) --out $(3)
+	start=$$(date +%s); \
+	  $(SIM_TOOL) sim -f $(3)/scan_shift.f --top scan_shift_tb -nospecify \
+	    --threads $(SIM_THREADS) > $(3)/sim.log 2>&1; status=$$?; \
+	  grep -h '^chain\|^FIGURE' $(3)/sim.log; \
+	  echo "$(4) scan shift: exit $$status in $$(( $$(date +%s) - start )) s"; \
+	  test $$status -eq 0 && grep -q '^FIGURE scan_shift_failed_chains 0$$' $(3)/sim.log
+endef
+
 scan-shift-tpe_top: $(BUILD_DIR)/tpe_slice/5_place.odb
 $(addprefix scan-shift-,$(LEVELS)): scan-shift-%: $(BUILD_DIR)/%/5_place.odb
-	rm -rf $(call scan_shift_dir,$*)
-	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) tests/scan_shift_bench.py $(BUILD_DIR)/$*/5_place.v \
-	  $(call scan_shift_blocks,$*) --out $(call scan_shift_dir,$*)
-	start=$$(date +%s); \
-	  $(SIM_TOOL) sim -f $(call scan_shift_dir,$*)/scan_shift.f --top scan_shift_tb -nospecify \
-	    --threads $(SIM_THREADS) > $(call scan_shift_dir,$*)/sim.log 2>&1; status=$$?; \
-	  grep -h '^chain\|^FIGURE' $(call scan_shift_dir,$*)/sim.log; \
-	  echo "$* scan shift: exit $$status in $$(( $$(date +%s) - start )) s"; \
-	  test $$status -eq 0 && grep -q '^FIGURE scan_shift_failed_chains 0$$' $(call scan_shift_dir,$*)/sim.log
+	$(call scan_shift_run,$(BUILD_DIR)/$*/5_place.v,$(call scan_shift_blocks,$*),$(call scan_shift_dir,$*),$*)
+
+# The ECO top has no placed netlist, so its routed one runs with the slice's routed netlist.
+scan-shift-tpe_top_eco1: $(ECO1_DIR)/8_final.v $(BUILD_DIR)/tpe_slice/8_final.v
+	$(call scan_shift_run,$<,--block tpe_slice=$(word 2,$^),$(call scan_shift_dir,tpe_top_eco1),tpe_top_eco1)
 
 # unknown outputs after the shortest reset, text of the whole top
 reset_x_dir = $(VERIFY_DIR)/tpe_top/reset_x
 
-reset-x-tpe_top:
-	mkdir -p $(reset_x_dir)
+# $(1): the text, $(2): folder of the run, $(3): name in the summary
+define reset_x_text_run
+	mkdir -p $(2)
 	start=$$(date +%s); \
-	  $(SIM_TOOL) sim $(tpe_top_SOURCES) $(wildcard tb/models/*.sv) tb/tpe_reset_x_tb.sv --top tpe_reset_x_tb \
-	    --threads 1 > $(reset_x_dir)/sim.log 2>&1; status=$$?; \
-	  grep -h 'unknown\|released\|^FIGURE' $(reset_x_dir)/sim.log; \
-	  echo "tpe_top reset: exit $$status in $$(( $$(date +%s) - start )) s"; \
-	  test $$status -eq 0 && grep -q '^FIGURE reset_x_unknown_outputs 0$$' $(reset_x_dir)/sim.log
+	  $(SIM_TOOL) sim $(1) $(wildcard tb/models/*.sv) tb/tpe_reset_x_tb.sv --top tpe_reset_x_tb \
+	    --threads 1 > $(2)/sim.log 2>&1; status=$$?; \
+	  grep -h 'unknown\|released\|^FIGURE' $(2)/sim.log; \
+	  echo "$(3): exit $$status in $$(( $$(date +%s) - start )) s"; \
+	  test $$status -eq 0 && grep -q '^FIGURE reset_x_unknown_outputs 0$$' $(2)/sim.log
+endef
+
+reset-x-tpe_top:
+	$(call reset_x_text_run,$(tpe_top_SOURCES),$(reset_x_dir),tpe_top reset)
 
 # the same after synthesis and after layout, with the kit's cell models
 cell_models = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
@@ -138,8 +153,27 @@ tie_scan_out = my ($$high) = /^\s*output \[(\d+):0\] scan_out;/m or die "no scan
   $$cut == $$width or die "cut $$cut drivers of scan_out, not $$width\n"; \
   s/^(\s*output \[\d+:0\] scan_out;)/$$1\n wire [$$high:0] scan_chain_end;\n assign scan_out = $$width\x27b0;/m;
 
+# $(1): final top, $(2): final slice, $(3): folder of the run, $(4): name in the summary
+define reset_x_final_run
+	mkdir -p $(3)
+	perl -0pe '$(tie_scan_out)' $(1) > $(3)/netlist.v
+	$(reset_x_cells) $(3)/netlist.v:tpe_top $(2):tpe_slice > $(3)/cells.v
+	$(call reset_x_run,$(3),$(4),$(2) $(3)/netlist.v)
+endef
+
 reset-x-tpe_top-final: $(BUILD_DIR)/tpe_top/8_final.v $(BUILD_DIR)/tpe_slice/8_final.v
-	mkdir -p $(reset_x_final_dir)
-	perl -0pe '$(tie_scan_out)' $< > $(reset_x_final_dir)/netlist.v
-	$(reset_x_cells) $(reset_x_final_dir)/netlist.v:tpe_top $(word 2,$^):tpe_slice > $(reset_x_final_dir)/cells.v
-	$(call reset_x_run,$(reset_x_final_dir),tpe_top final netlist reset,$(word 2,$^) $(reset_x_final_dir)/netlist.v)
+	$(call reset_x_final_run,$<,$(word 2,$^),$(reset_x_final_dir),tpe_top final netlist reset)
+
+# the ECO-1 top: its patched text, its synthesized netlist and its final netlist, with the released slice
+reset_x_eco1_dir = $(VERIFY_DIR)/tpe_top_eco1
+
+reset-x-tpe_top_eco1: $(ECO1_SRC)/rtl.done
+	$(call reset_x_text_run,$(tpe_top_eco1_SOURCES),$(reset_x_eco1_dir)/reset_x,tpe_top_eco1 reset)
+
+reset-x-tpe_top_eco1-netlist: $(ECO1_DIR)/1_synth.v
+	mkdir -p $(reset_x_eco1_dir)/reset_x_netlist
+	$(reset_x_cells) $<:tpe_top > $(reset_x_eco1_dir)/reset_x_netlist/cells.v
+	$(call reset_x_run,$(reset_x_eco1_dir)/reset_x_netlist,tpe_top_eco1 netlist reset,$(tpe_slice_SOURCES) $<)
+
+reset-x-tpe_top_eco1-final: $(ECO1_DIR)/8_final.v $(BUILD_DIR)/tpe_slice/8_final.v
+	$(call reset_x_final_run,$<,$(word 2,$^),$(reset_x_eco1_dir)/reset_x_final,tpe_top_eco1 final netlist reset)
