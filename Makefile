@@ -3,15 +3,16 @@ PYTHON ?= python3
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/eco1.mk
 include tools/verify.mk
 include model/model.mk
-include flow/eco1.mk
 -include flow/handoff.mk
 -include tools/bist.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all test ci checks model-tests bench signoff signoff-slice signoff-top early clean own-checks cells-check \
-  floorplan-check power-ratio tap-proof scoreboard-proof ir-maps
+  floorplan-check power-ratio tap-proof scoreboard-proof ir-maps own-checks-eco1 flat-timing-eco1 \
+  flat-clock-tree-eco1 cells-check-eco1 floorplan-check-eco1 power-ratio-eco1
 
 all: tpe_slice-place tpe_top-place
 
@@ -52,6 +53,9 @@ ifneq ($(filter signoff signoff-slice signoff-top own-checks,$(MAKECMDGOALS)),)
 $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level)/1_synth.hash) reset-x-tpe_top tap-proof scoreboard-proof \
   bist-netlist: | preflight
 endif
+ifneq ($(filter own-checks-eco1,$(MAKECMDGOALS)),)
+$(foreach level,$(LEVELS),$(BUILD_DIR)/$(level)/1_synth.hash) $(ECO1_DIR)/0_rtl.hash bist-netlist-eco1: | preflight
+endif
 
 cells-check: tpe_top-final
 	$(PYTHON) tests/check_cells.py $(BUILD_DIR)/tpe_slice/8_final.v --top tpe_slice
@@ -73,6 +77,37 @@ power-ratio: tpe_top-final $(BUILD_DIR)/flat/tpe_top.spef
 	  --slice $(BUILD_DIR)/tpe_slice/8_final.v --top-spef $(BUILD_DIR)/flat/tpe_top.spef \
 	  --slice-spef $(BUILD_DIR)/tpe_slice/9_views/tpe_slice.spef --simulator '$(RUN_POWER_SIM)' \
 	  --analysis '$(RUN_POWER_ANALYSIS)' --out $(BUILD_DIR)/power/final --threads $(POWER_THREADS)
+
+# the same checks on the ECO-1 top with the released slice
+# The ECO top has no placed database, since the ECO stage started from the released routed one, so
+# the floorplan is checked on its final DEF and the scan shift runs on its final netlist.
+own-checks-eco1: flat-timing-eco1 flat-clock-tree-eco1 cells-check-eco1 floorplan-check-eco1 scan-shift-tpe_top_eco1 \
+  reset-x-tpe_top_eco1 reset-x-tpe_top_eco1-netlist reset-x-tpe_top_eco1-final power-ratio-eco1 bist-netlist-eco1 | preflight
+
+FLAT_ECO1_DIR = $(BUILD_DIR)/flat-eco1
+$(eval $(call flat_rules,$(FLAT_ECO1_DIR),$(ECO1_DIR)))
+
+flat-timing-eco1: $(FLAT_ECO1_DIR)/slow/timing.rpt $(FLAT_ECO1_DIR)/fast/timing.rpt
+	$(PYTHON) tests/check_flat_timing.py $^
+
+flat-clock-tree-eco1: $(FLAT_ECO1_DIR)/slow/clock_arrivals.rpt
+	$(PYTHON) tests/check_clock_tree.py $<
+
+cells-check-eco1: eco1-final
+	$(PYTHON) tests/check_cells.py $(ECO1_DIR)/8_final.v --top tpe_top --block tpe_slice=$(BUILD_DIR)/tpe_slice/8_final.v
+
+floorplan-check-eco1: eco1-final
+	$(PYTHON) tests/check_floorplan.py tpe_top $(ECO1_DIR)/8_final.def
+
+# The power runs take the patched bench once its patch exists, and the released bench before.
+ECO1_BENCH = $(if $(wildcard $(ECO1_TB_PATCH)),$(ECO1_SRC)/tb,tb)
+power-ratio-eco1: eco1-final $(FLAT_ECO1_DIR)/tpe_top.spef $(ECO1_SRC)/rtl.done $(if $(wildcard $(ECO1_TB_PATCH)),$(ECO1_SRC)/tb.done)
+	@echo "bench from $(ECO1_BENCH)$(if $(wildcard $(ECO1_TB_PATCH)),, (released, since $(ECO1_TB_PATCH) does not exist))"
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) tests/check_power_ratio.py --top $(ECO1_DIR)/8_final.v \
+	  --slice $(BUILD_DIR)/tpe_slice/8_final.v --top-spef $(FLAT_ECO1_DIR)/tpe_top.spef \
+	  --slice-spef $(BUILD_DIR)/tpe_slice/9_views/tpe_slice.spef --rtl $(ECO1_SRC)/rtl --bench $(ECO1_BENCH) \
+	  --simulator '$(RUN_POWER_SIM)' --analysis '$(RUN_POWER_ANALYSIS)' --out $(BUILD_DIR)/power/tpe_top_eco1 \
+	  --threads $(POWER_THREADS)
 
 # maps of the static drop at full load, from the whole sign-off runs' own drop data
 IR_LABEL ?= $(shell git rev-parse --short HEAD)

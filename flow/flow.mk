@@ -217,30 +217,39 @@ FLAT_DIR = $(BUILD_DIR)/flat
 FLAT_THREADS ?= 2
 flat_libs_slow = $(SLOW_LIBS)
 flat_libs_fast = $(FAST_LIBS)
-flat_inputs = $(addprefix $(FLAT_DIR)/,tpe_top.v tpe_slice.v tpe_top.spef tpe_slice.spef)
-$(FLAT_DIR)/tpe_top.spef: private THREADS = $(FLAT_THREADS)
-$(FLAT_DIR)/%/timing.rpt $(FLAT_DIR)/%/clock_arrivals.rpt: private THREADS = $(FLAT_THREADS)
+flat_inputs = $(addprefix $(1)/,tpe_top.v tpe_slice.v tpe_top.spef tpe_slice.spef)
 
 .PHONY: flat-timing flat-clock-tree
 
-$(FLAT_DIR)/tpe_top.v $(FLAT_DIR)/tpe_slice.v: $(FLAT_DIR)/%.v: $(BUILD_DIR)/%/8_final.v
-	mkdir -p $(@D)
-	cp -p $< $@
-$(FLAT_DIR)/tpe_top.odb: $(BUILD_DIR)/tpe_top/8_final.odb
-	mkdir -p $(@D)
-	cp -p $< $@
-$(FLAT_DIR)/tpe_slice.spef: $(BUILD_DIR)/tpe_slice/9_views/tpe_slice.spef
-	mkdir -p $(@D)
-	cp -p $< $@
+# $(1): folder of the flat sessions, $(2): build folder of the top
+define flat_rules
+$(1)/tpe_top.spef: private THREADS = $$(FLAT_THREADS)
+$(1)/%/timing.rpt $(1)/%/clock_arrivals.rpt: private THREADS = $$(FLAT_THREADS)
 
-$(FLAT_DIR)/tpe_top.spef: $(FLAT_DIR)/tpe_top.odb flow/flat_extract.tcl
-	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) ODB=$< SPEF=$@ \
-	  $(RUN_LAYOUT) flow/flat_extract.tcl > $(FLAT_DIR)/extract.log 2>&1
+$(1)/tpe_top.v: $(2)/8_final.v
+	mkdir -p $$(@D)
+	cp -p $$< $$@
+$(1)/tpe_slice.v: $$(BUILD_DIR)/tpe_slice/8_final.v
+	mkdir -p $$(@D)
+	cp -p $$< $$@
+$(1)/tpe_top.odb: $(2)/8_final.odb
+	mkdir -p $$(@D)
+	cp -p $$< $$@
+$(1)/tpe_slice.spef: $$(BUILD_DIR)/tpe_slice/9_views/tpe_slice.spef
+	mkdir -p $$(@D)
+	cp -p $$< $$@
 
-$(FLAT_DIR)/%/timing.rpt $(FLAT_DIR)/%/clock_arrivals.rpt: $(flat_inputs) constraints/tpe_top.sdc flow/flat_timing.tcl flow/flat_clock.tcl
-	mkdir -p $(FLAT_DIR)/$*
-	CORNER=$* FLAT=$(FLAT_DIR) SDC=constraints/tpe_top.sdc SIGNOFF_MODE=func THREADS=$(THREADS) \
-	  LIBS='$(flat_libs_$*)' $(RUN_LAYOUT) flow/flat_timing.tcl > $(FLAT_DIR)/$*/timing.log 2>&1
+$(1)/tpe_top.spef: $(1)/tpe_top.odb flow/flat_extract.tcl
+	PLATFORM_DIR=$$(PLATFORM_DIR) THREADS=$$(THREADS) ODB=$$< SPEF=$$@ \
+	  $$(RUN_LAYOUT) flow/flat_extract.tcl > $(1)/extract.log 2>&1
+
+$(1)/%/timing.rpt $(1)/%/clock_arrivals.rpt: $(call flat_inputs,$(1)) constraints/tpe_top.sdc flow/flat_timing.tcl flow/flat_clock.tcl
+	mkdir -p $(1)/$$*
+	CORNER=$$* FLAT=$(1) SDC=constraints/tpe_top.sdc SIGNOFF_MODE=func THREADS=$$(THREADS) \
+	  LIBS='$$(flat_libs_$$*)' $$(RUN_LAYOUT) flow/flat_timing.tcl > $(1)/$$*/timing.log 2>&1
+endef
+
+$(eval $(call flat_rules,$(FLAT_DIR),$(BUILD_DIR)/tpe_top))
 
 flat-timing: $(FLAT_DIR)/slow/timing.rpt $(FLAT_DIR)/fast/timing.rpt
 	$(PYTHON) tests/check_flat_timing.py $^

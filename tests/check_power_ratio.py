@@ -113,21 +113,25 @@ def cell_models(masters, out, bench_models):
     return kit, path
 
 
-def bench_files():
-    # the bench takes its widths from the design package
+def bench_files(rtl, bench):
+    # The bench takes its widths from the design package. Its file list names files from the folder
+    # above its own, as tb/... from the checkout.
     models = []
-    sources = [REPOSITORY / "rtl" / "tpe_pkg.sv"]
-    for line in read_text(REPOSITORY / "tb" / "tpe_tb.f", "bench file list").split():
+    sources = [rtl / "tpe_pkg.sv"]
+    for line in read_text(bench / "tpe_tb.f", "bench file list").split():
         if line.startswith("+"):
             continue
-        (models if line.startswith("tb/models/") else sources).append(REPOSITORY / line)
+        if not line.startswith("tb/"):
+            raise CheckError(f"{bench / 'tpe_tb.f'} names {line}, which is not in the bench folder")
+        path = bench / line[len("tb/"):]
+        (models if line.startswith("tb/models/") else sources).append(path)
     return models, sources
 
 
-def simulation_files(top_netlist, slice_netlist, out):
+def simulation_files(top_netlist, slice_netlist, out, rtl=REPOSITORY / "rtl", bench=REPOSITORY / "tb"):
     masters = netlist_masters([(top_netlist, "tpe_top"), (slice_netlist, "tpe_slice")])
     macros = sorted(master for master in masters if not STANDARD_CELL.search(master) and master != "tpe_slice")
-    bench_models, bench_sources = bench_files()
+    bench_models, bench_sources = bench_files(rtl, bench)
     missing = [macro for macro in macros if not any(path.stem == macro for path in bench_models)]
     if missing:
         raise CheckError(f"no model of {', '.join(missing)} in tb/models")
@@ -588,6 +592,8 @@ def main():
     parser.add_argument("--analysis", help="command of the power analysis session")
     parser.add_argument("--out", required=True, help="folder of the runs and reports")
     parser.add_argument("--threads", type=int, default=4, help="runs at a time")
+    parser.add_argument("--rtl", type=Path, default=REPOSITORY / "rtl", help="folder of the design package")
+    parser.add_argument("--bench", type=Path, default=REPOSITORY / "tb", help="folder of the bench and its file list")
     parser.add_argument("--report", action="append", default=[], help="RUN=PATH of a power report")
     parser.add_argument("--bench-log", action="append", default=[], help="RUN=PATH of a simulation log")
     parser.add_argument("--activity", action="append", default=[], help="RUN=PATH of an activity file")
@@ -612,12 +618,15 @@ def main():
         for path in inputs:
             if not Path(path).is_file():
                 raise CheckError(f"{path} does not exist")
+        for folder in (arguments.rtl, arguments.bench):
+            if not folder.is_dir():
+                raise CheckError(f"{folder} does not exist")
         if arguments.threads < 1:
             raise CheckError("--threads must be at least 1")
         out.mkdir(parents=True, exist_ok=True)
         blocks = [instance for instance, master in read_verilog(arguments.top, "tpe_top").cells.items()
                   if master == "tpe_slice"]
-        files = simulation_files(arguments.top, arguments.slice, out)
+        files = simulation_files(arguments.top, arguments.slice, out, arguments.rtl.resolve(), arguments.bench.resolve())
         started = time.monotonic()
         windows = simulate(shlex.split(arguments.simulator), files, out, blocks, arguments.threads)
         print(f"simulation runs: {time.monotonic() - started:.0f} s")

@@ -241,14 +241,19 @@ def test_handoff_flow_report_without_hold(handoff):
 
 # the hand-off of the build folder, when CHECK_BUILD names it
 
-@pytest.mark.parametrize("level", ["tpe_slice", "tpe_top"])
+# The ECO-1 top is delivered as tpe_top, and its final figures are the part of its log after the fill.
+@pytest.mark.parametrize("level", ["tpe_slice", "tpe_top", "tpe_top_eco1"])
 def test_build_handoff(level):
     names = os.environ.get("CHECK_BUILD", "").split(",")
     if "handoff" not in names and "all" not in names:
         pytest.skip("CHECK_BUILD does not name handoff")
-    blocks = ["--block", f"tpe_slice={BUILD / 'handoff' / 'tpe_slice' / 'tpe_slice.v'}"] if level == "tpe_top" else []
+    design = "tpe_top" if level == "tpe_top_eco1" else level
+    blocks = ["--block", f"tpe_slice={BUILD / 'handoff' / 'tpe_slice' / 'tpe_slice.v'}"] if design == "tpe_top" else []
+    flow_report = BUILD / level / "8_final.log"
+    if level == "tpe_top_eco1":
+        flow_report = BUILD / "handoff-work" / level / "final_figures.log"
     result = subprocess.run(
-        [sys.executable, TESTS / "check_handoff.py", level, BUILD / "handoff" / level, "--work",
-         BUILD / "handoff-work" / level, "--flow-report", BUILD / level / "8_final.log", *blocks],
+        [sys.executable, TESTS / "check_handoff.py", design, BUILD / "handoff" / level, "--work",
+         BUILD / "handoff-work" / level, "--flow-report", flow_report, *blocks],
         capture_output=True, text=True, timeout=900)
     assert result.returncode == 0, result.stdout + result.stderr

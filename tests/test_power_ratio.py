@@ -300,3 +300,40 @@ def test_activity_file_fails(tmp_path, old, new, message):
     path.write_text(ACTIVITY.replace(old, new))
     with pytest.raises(CheckError, match=message.replace("(", r"\(").replace(")", r"\)")):
         check_power_ratio.check_activity(path, 1000, 3000, ["u_slice0", "u_slice1"])
+
+
+# the bench's files, from the checkout or from a patched copy
+
+def test_bench_files_of_the_checkout():
+    models, sources = check_power_ratio.bench_files(check_power_ratio.REPOSITORY / "rtl",
+                                                    check_power_ratio.REPOSITORY / "tb")
+    assert sources[0] == check_power_ratio.REPOSITORY / "rtl" / "tpe_pkg.sv"
+    assert check_power_ratio.REPOSITORY / "tb" / "tpe_tb.sv" in sources
+    assert all(path.parent == check_power_ratio.REPOSITORY / "tb" / "models" for path in models)
+    assert all(path.is_file() for path in models + sources)
+
+
+def test_bench_files_of_a_copy(tmp_path):
+    (tmp_path / "src" / "tb" / "models").mkdir(parents=True)
+    (tmp_path / "src" / "tb" / "tpe_tb.f").write_text("+incdir+tb\ntb/models/fakeram_256x64.sv\ntb/tpe_tb.sv\n")
+    models, sources = check_power_ratio.bench_files(tmp_path / "src" / "rtl", tmp_path / "src" / "tb")
+    assert models == [tmp_path / "src" / "tb" / "models" / "fakeram_256x64.sv"]
+    assert sources == [tmp_path / "src" / "rtl" / "tpe_pkg.sv", tmp_path / "src" / "tb" / "tpe_tb.sv"]
+
+
+def test_bench_files_outside_the_bench_fail(tmp_path):
+    (tmp_path / "tb").mkdir()
+    (tmp_path / "tb" / "tpe_tb.f").write_text("tb/tpe_tb.sv\nrtl/tpe_top.sv\n")
+    with pytest.raises(CheckError, match="names rtl/tpe_top.sv, which is not in the bench folder"):
+        check_power_ratio.bench_files(tmp_path / "rtl", tmp_path / "tb")
+
+
+def test_bench_folder_must_exist(tmp_path):
+    netlist = tmp_path / "netlist.v"
+    netlist.write_text("module tpe_top ();\nendmodule\n")
+    result = subprocess.run(
+        [sys.executable, TESTS / "check_power_ratio.py", "--top", netlist, "--slice", netlist, "--top-spef", netlist,
+         "--slice-spef", netlist, "--simulator", "true", "--analysis", "true", "--bench", tmp_path / "tb",
+         "--out", tmp_path / "out"], capture_output=True, text=True, timeout=60)
+    assert result.returncode == 1
+    assert f"FAIL {tmp_path / 'tb'} does not exist" in result.stdout
