@@ -96,16 +96,19 @@ scan-shift-tpe_top_eco1: $(ECO1_DIR)/8_final.v $(BUILD_DIR)/tpe_slice/8_final.v
 
 # unknown outputs after the shortest reset, text of the whole top
 reset_x_dir = $(VERIFY_DIR)/tpe_top/reset_x
+RESET_X_BENCH = tb/tpe_reset_x_tb.sv
+RESET_X_FIGURES = reset_x_unknown_outputs
+reset_x_figures_zero = $(foreach figure,$(RESET_X_FIGURES),&& grep -q '^FIGURE $(figure) 0$$' $(1))
 
 # $(1): the text, $(2): folder of the run, $(3): name in the summary
 define reset_x_text_run
 	mkdir -p $(2)
 	start=$$(date +%s); \
-	  $(SIM_TOOL) sim $(1) $(wildcard tb/models/*.sv) tb/tpe_reset_x_tb.sv --top tpe_reset_x_tb \
+	  $(SIM_TOOL) sim $(1) $(wildcard tb/models/*.sv) $(RESET_X_BENCH) --top tpe_reset_x_tb \
 	    --threads 1 > $(2)/sim.log 2>&1; status=$$?; \
 	  grep -h 'unknown\|released\|^FIGURE' $(2)/sim.log; \
 	  echo "$(3): exit $$status in $$(( $$(date +%s) - start )) s"; \
-	  test $$status -eq 0 && grep -q '^FIGURE reset_x_unknown_outputs 0$$' $(2)/sim.log
+	  test $$status -eq 0 $(call reset_x_figures_zero,$(2)/sim.log)
 endef
 
 reset-x-tpe_top:
@@ -126,11 +129,11 @@ reset_x_cells = PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) -c 'import sys; sys.path.
 define reset_x_run
 	start=$$(date +%s); \
 	  $(SIM_TOOL) sim $(cell_models) $(1)/cells.v $(wildcard tb/models/fakeram*.sv) \
-	    $(3) tb/tpe_reset_x_tb.sv --top tpe_reset_x_tb -nospecify \
+	    $(3) $(RESET_X_BENCH) --top tpe_reset_x_tb -nospecify \
 	    --threads 1 > $(1)/sim.log 2>&1; status=$$?; \
 	  grep -h 'unknown\|released\|^FIGURE' $(1)/sim.log; \
 	  echo "$(2): exit $$status in $$(( $$(date +%s) - start )) s"; \
-	  test $$status -eq 0 && grep -q '^FIGURE reset_x_unknown_outputs 0$$' $(1)/sim.log
+	  test $$status -eq 0 $(call reset_x_figures_zero,$(1)/sim.log)
 endef
 
 # synthesized top, slice from its text
@@ -164,16 +167,21 @@ endef
 reset-x-tpe_top-final: $(BUILD_DIR)/tpe_top/8_final.v $(BUILD_DIR)/tpe_slice/8_final.v
 	$(call reset_x_final_run,$<,$(word 2,$^),$(reset_x_final_dir),tpe_top final netlist reset)
 
-# the ECO-1 top: its patched text, its synthesized netlist and its final netlist, with the released slice
+# The ECO-1 top runs its patched text, its synthesized netlist and its final netlist, with the
+# released slice. Its bench then also writes a threshold and checks the status record and the
+# recovery record after a fabric reset alone, whose bits the released run never sees.
 reset_x_eco1_dir = $(VERIFY_DIR)/tpe_top_eco1
+reset_x_eco1_targets = reset-x-tpe_top_eco1 reset-x-tpe_top_eco1-netlist reset-x-tpe_top_eco1-final
+$(reset_x_eco1_targets): RESET_X_BENCH = $(ECO1_RESET_X_TB)
+$(reset_x_eco1_targets): RESET_X_FIGURES += reset_x_record_unknown_bits
 
-reset-x-tpe_top_eco1: $(ECO1_SRC)/rtl.done
+reset-x-tpe_top_eco1: $(ECO1_SRC)/rtl.done $(ECO1_RESET_X_TB)
 	$(call reset_x_text_run,$(tpe_top_eco1_SOURCES),$(reset_x_eco1_dir)/reset_x,tpe_top_eco1 reset)
 
-reset-x-tpe_top_eco1-netlist: $(ECO1_DIR)/1_synth.v
+reset-x-tpe_top_eco1-netlist: $(ECO1_DIR)/1_synth.v $(ECO1_RESET_X_TB)
 	mkdir -p $(reset_x_eco1_dir)/reset_x_netlist
 	$(reset_x_cells) $<:tpe_top > $(reset_x_eco1_dir)/reset_x_netlist/cells.v
 	$(call reset_x_run,$(reset_x_eco1_dir)/reset_x_netlist,tpe_top_eco1 netlist reset,$(tpe_slice_SOURCES) $<)
 
-reset-x-tpe_top_eco1-final: $(ECO1_DIR)/8_final.v $(BUILD_DIR)/tpe_slice/8_final.v
+reset-x-tpe_top_eco1-final: $(ECO1_DIR)/8_final.v $(BUILD_DIR)/tpe_slice/8_final.v $(ECO1_RESET_X_TB)
 	$(call reset_x_final_run,$<,$(word 2,$^),$(reset_x_eco1_dir)/reset_x_final,tpe_top_eco1 final netlist reset)
