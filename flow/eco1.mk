@@ -4,16 +4,18 @@ ECO1_DIR = $(BUILD_DIR)/tpe_top_eco1
 ECO1_SRC = $(ECO1_DIR)/src
 ECO1_RTL_PATCH ?= eco/rtl.patch
 ECO1_TB_PATCH ?= eco/tb.patch
+ECO1_RESET_X_PATCH ?= eco/reset_x_tb.patch
+ECO1_RESET_X_TB = $(ECO1_SRC)/tb_reset/tpe_reset_x_tb.sv
 ECO1_RELEASED = $(BUILD_DIR)/tpe_top
 tpe_top_eco1_BLOCKS = tpe_slice
 tpe_top_eco1_SOURCES = $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(tpe_top_SOURCES))
 tpe_top_eco1_IMAGE_RESOLUTION = 0.3
 
 .PHONY: eco1-sources eco1-synth eco1-patch eco1-final eco1-image
-.PRECIOUS: $(ECO1_DIR)/0_rtl.hash $(ECO1_DIR)/0_tb.hash $(ECO1_DIR)/1_synth.hash $(ECO1_DIR)/1_synth.v \
-  $(ECO1_DIR)/7_patch.hash $(ECO1_DIR)/8_final.hash $(ECO1_DIR)/8_final.odb
+.PRECIOUS: $(ECO1_DIR)/0_rtl.hash $(ECO1_DIR)/0_tb.hash $(ECO1_DIR)/0_reset_x_tb.hash $(ECO1_DIR)/1_synth.hash \
+  $(ECO1_DIR)/1_synth.v $(ECO1_DIR)/7_patch.hash $(ECO1_DIR)/8_final.hash $(ECO1_DIR)/8_final.odb
 
-eco1-sources: $(ECO1_SRC)/rtl.done $(ECO1_SRC)/tb.done
+eco1-sources: $(ECO1_SRC)/rtl.done $(ECO1_SRC)/tb.done $(ECO1_RESET_X_TB)
 eco1-synth: $(ECO1_DIR)/1_synth.v
 eco1-patch: $(ECO1_DIR)/7_patch.tcl
 eco1-final: $(ECO1_DIR)/8_final.gds
@@ -23,6 +25,8 @@ eco1-final: $(ECO1_DIR)/8_final.gds
 $(ECO1_DIR)/0_rtl.hash: $(ECO1_RTL_PATCH) $(wildcard rtl/*.sv) FORCE
 	$(update_hash)
 $(ECO1_DIR)/0_tb.hash: $(ECO1_TB_PATCH) $(wildcard tb/*.sv tb/*.f tb/models/*.sv) FORCE
+	$(update_hash)
+$(ECO1_DIR)/0_reset_x_tb.hash: $(ECO1_RESET_X_PATCH) tb/tpe_reset_x_tb.sv FORCE
 	$(update_hash)
 
 $(ECO1_SRC)/rtl.done: $(ECO1_DIR)/0_rtl.hash
@@ -38,6 +42,13 @@ $(ECO1_SRC)/tb.done: $(ECO1_DIR)/0_tb.hash
 	cp -r tb $(ECO1_SRC)/tb
 	patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch -s < $(ECO1_TB_PATCH)
 	touch $@
+
+# the reset bench alone, which also checks the status records
+$(ECO1_RESET_X_TB): $(ECO1_DIR)/0_reset_x_tb.hash
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp tb/tpe_reset_x_tb.sv $@
+	patch -p1 --no-backup-if-mismatch -s $@ < $(ECO1_RESET_X_PATCH)
 
 $(tpe_top_eco1_SOURCES): $(ECO1_SRC)/rtl.done ;
 
