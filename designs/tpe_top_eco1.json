@@ -90,9 +90,9 @@
       "+test=quarter",
       "+test=hit_throughput",
       "+test=hit_latency",
-      "+test=resets",
+      "+test=resets+status_resets",
       "+test=same_extent",
-      "+test=config",
+      "+test=config+status_records",
       "+test=scoreboard_full",
       "+test=pool_empty",
       "+test=fill_errors",
