@@ -6,8 +6,11 @@ The plan was reviewed twice before design work, from the requirements and the
 plan alone, and only faults that could be shown with a concrete case were kept.
 Rows R1 to R18 come from the first review and rows S1 to S6 from the second.
 Rows M1 to M3 come from the protocol models (Taconite-TPE models, sections
-Results and Decisions), and rows D1 to D8 from checking the RTL and layout against
-Taconite-TPE specification and Taconite-TPE interface. Bench runs are named by
+Results and Decisions), and rows D1 to D9 from checking the RTL and layout against
+Taconite-TPE specification and Taconite-TPE interface. Rows E1 to E3 come from a
+review of ECO-1 (Taconite-TPE specification, section ECO-1) against the
+released RTL and documents, before the patch was written; their bench runs are
+those of the patched bench. Bench runs are named by
 their ``test=`` argument (Taconite-TPE specification, section Verification),
 the Murphi models by file with the names of their counterexample cases in
 ``tests/cases/model_counterexamples.txt``, and the project's own checks by
@@ -325,5 +328,56 @@ Closed
      - Channels of 36 cell rows (9.72 um); the host edge is read from the
        placed slices.
      - the floorplan check's channel rule, on every placed top
+   * - D9
+     - Synthesis of the slice warned that ``nonempty[engine_entry]`` in the
+       scoreboard can read past entry 9, with ten entries and a 4-bit index,
+       where simulation gives X and a netlist any value.
+     - none
+     - No change. Every read of the index is gated by ``engine_active``, and
+       the index is below 10 whenever the engine is active.
+     - the scoreboard index proof (unbounded, and failing with the bound
+       lowered to 9 and on a copy without the engine's reset)
+   * - E1
+     - A pool's below flag falls (its threshold is written to 0, or releases
+       lift its count to the threshold) and a fabric reset arrives while that
+       record is in the crossing, in the fill master's request, on AW or
+       waiting for B. The request after a reset was raised again only while a
+       pool was below, so no record followed the reset, the host kept a last
+       record that showed the pool below, and no record told it that the
+       fabric side had been reset.
+     - minor
+     - After a fabric reset alone, a record is asked for whenever any pool
+       has a nonzero threshold. It carries sequence number 0 and the current
+       counts and flags, and every record asked for before the reset is
+       merged into it. With every threshold at 0 a record in flight can still
+       be lost, which Taconite-TPE interface, section Records after a reset,
+       states.
+     - ``status_resets`` (each reset alone with the recovery record in the
+       crossing, in the request, on AW and waiting for B); the reference
+       model's tests of release 1.1
+   * - E2
+     - A sequence counter gated by record issue sees no clock edge during a
+       fabric reset, because ``fabric_freeze`` holds ``issue_status`` low, so
+       its synchronous clear is never clocked in and the first record after
+       the reset carries the old or an unknown number.
+     - minor
+     - The counter has its own gate, ``u_sequence_gate``, enabled by
+       ``issue_status || rst_fabric``.
+     - ``status_resets`` (number 0 in the first record after each fabric
+       reset, also from a counter of all ones); the four-state reset runs of
+       the ECO top's RTL, synthesized and final netlists, which read both
+       records and fail with 8 unknown bits each when the gate opens for
+       ``issue_status`` alone
+   * - E3
+     - The sign-off command's frozen check counts a released cell that the
+       ECO removes as a placement change, and the plan listed only the added
+       cells under ``except``, so the check would fail on the dead gates.
+     - minor
+     - The ECO's patch writes the removed released cells' names, with the new
+       registers and clock gate, for ``except`` in the ECO's sign-off
+       configuration, and they count in ``cells_removed``.
+     - the frozen check of the ECO's sign-off run (16 removed and 9 added
+       cells listed, every other start cell in place) and ``make
+       eco1-frozen-check``
 
 No row is open.
