@@ -10,7 +10,7 @@ include model/model.mk
 -include tools/bist.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all test ci checks model-tests bench signoff signoff-slice signoff-top early clean own-checks cells-check \
+.PHONY: all test ci checks model-tests bench signoff signoff-slice signoff-top signoff-eco1 early clean own-checks cells-check \
   floorplan-check power-ratio tap-proof scoreboard-proof ir-maps own-checks-eco1 flat-timing-eco1 \
   flat-clock-tree-eco1 cells-check-eco1 floorplan-check-eco1 power-ratio-eco1
 
@@ -37,11 +37,13 @@ early: tpe_slice-place tpe_top-place
 # --record writes each level's figures to runs/signoff.csv
 SIGNOFF_THREADS ?= 8
 SIGNOFF_ARGS ?= --record
-signoff: signoff-slice signoff-top own-checks
+signoff: signoff-slice signoff-top signoff-eco1 own-checks own-checks-eco1
 signoff-slice: tpe_slice-final tpe_slice-views | preflight
 	signoff run signoff/tpe_slice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 signoff-top: signoff-slice tpe_top-final
 	signoff run signoff/tpe_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
+signoff-eco1: signoff-top eco1-final eco1-sources eco1-frozen-check
+	signoff run signoff/tpe_top_eco1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 # the project's own checks of what the sign-off command does not measure
 own-checks: flat-timing flat-clock-tree cells-check floorplan-check scan-shift-tpe_slice scan-shift-tpe_top \
@@ -49,11 +51,11 @@ own-checks: flat-timing flat-clock-tree cells-check floorplan-check scan-shift-t
 
 # Make takes order-only prerequisites after the others and goes past a failed one under -k, so the
 # first stage of each level and the checks that build nothing wait for the preflight as well.
-ifneq ($(filter signoff signoff-slice signoff-top own-checks,$(MAKECMDGOALS)),)
+ifneq ($(filter signoff signoff-slice signoff-top signoff-eco1 own-checks,$(MAKECMDGOALS)),)
 $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level)/1_synth.hash) reset-x-tpe_top tap-proof scoreboard-proof \
   bist-netlist: | preflight
 endif
-ifneq ($(filter own-checks-eco1,$(MAKECMDGOALS)),)
+ifneq ($(filter signoff signoff-eco1 own-checks-eco1,$(MAKECMDGOALS)),)
 $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level)/1_synth.hash) $(ECO1_DIR)/0_rtl.hash bist-netlist-eco1: | preflight
 endif
 
