@@ -514,9 +514,10 @@ together, with the flags computed from the counts and thresholds of one
 ``clk_core`` cycle before the counts. While counts are changing, a record can
 therefore show a count on the other side of its threshold from its flag. Once
 the flags have stopped changing and the bound of `Record latency`_ has passed,
-the last record issued carries the current flags. The one exception is a
-fabric reset with every threshold at 0, described below. A record write that
-returns an error is not repeated.
+the last record issued carries the current flags. There are two exceptions,
+described below: a fabric reset with every threshold at 0, and a core reset,
+which clears the flags without a record. A record write that returns an error
+is not repeated.
 
 .. list-table:: Status record
    :header-rows: 1
@@ -634,8 +635,9 @@ or W waits for its handshake delays a record by one ``clk_fabric`` cycle.
        later
    * - the rise of ``rst_fabric_n`` at the end of a fabric reset alone
      - ``fill_awvalid`` of the recovery record
-     - 3 ``clk_core`` and 5 ``clk_fabric`` cycles, or 7 ``clk_fabric``
-       cycles, whichever is later
+     - the fifth ``clk_fabric`` edge after the third ``clk_core`` edge
+       after the rise, or the seventh ``clk_fabric`` edge after the rise,
+       whichever is later
 
 The recovery record is not issued before the seventh ``clk_fabric`` edge
 after ``rst_fabric_n`` rises, because the fill port stays frozen until its
