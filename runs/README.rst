@@ -240,6 +240,26 @@ record of each run that decided something is in this folder.
      - 0
      - die 392.256 x 509.760 um
      - ``3689ac2``
+   * - eco1-1
+     - ECO top
+     - ECO-1 on the released routed top, five trials; the last passes every logic, timing and layout check run
+     - +53.0
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 87 cells added, 16 removed, 0 moved, 239 nets rerouted
+     - ``6e22494``
+   * - make-signoff-2
+     - slice, top, ECO top
+     - clean checkout to GDS and the ECO, whole sign-off and own checks, SIGNOFF PASS at all three
+     - +38.1 slice, +53.6 top, +53.0 ECO top
+     - 0
+     - +16.8, +17.0, +11.9
+     - 0
+     - 0
+     - die 392.256 x 509.760 um; ECO 87 cells added, 16 removed
+     - ``6878df8``
 
 Records: ``depth_trial.rst`` (scoreboard depth), ``place-2.rst`` (first
 placement of both levels on the sized floorplan), ``signoff-slice-1.rst``
@@ -257,8 +277,12 @@ signoff-top-4), ``power-1.rst``
 hand-off views and their read-back), ``handoff-2.rst`` (the same on the frozen design), ``bist-netlist-1.rst`` (memory BIST through the TAP on the
 final netlists of the whole block), ``drc-seeds-1.rst`` (DRC on further draws of windows), ``mutants-1.rst`` (better tests for the
 surviving mutants), ``make-signoff-1.rst`` (the whole sign-off of a clean checkout), ``release-1.rst`` (the release
-runs of both levels).
+runs of both levels), ``scoreboard-proof-1.rst`` (the scoreboard index below its depth),
+``eco1-1.rst`` (the ECO-1 trials on the released top), ``drc-seeds-2.rst`` (the top's further
+DRC draws and one on the ECO top), ``make-signoff-2.rst`` (the whole sign-off of Release 1.1 from a
+clean checkout) and ``release-2.rst`` (the release runs of the three configurations).
 
 ``signoff.csv`` holds each level's main figures as the sign-off command wrote them with
-``--record`` (both levels' from ``make-signoff-1``). Its record
+``--record`` (the slice's and the top's from ``make-signoff-1``, unchanged by
+``make-signoff-2``, and the ECO top's from ``make-signoff-2``). Its record
 check holds every whole run within 2% of them.

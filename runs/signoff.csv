@@ -34,3 +34,21 @@ tpe_top,setup_slack_ns,0.05359
 tpe_top,synth_cells,19622
 tpe_top,timed_endpoints,71313
 tpe_top,wire_length_um,540837
+tpe_top_eco1,bench_accepted_per_kcycle,1000
+tpe_top_eco1,bench_hit_latency_cycles,10
+tpe_top_eco1,bench_window_end_ns,4442
+tpe_top_eco1,bench_window_start_ns,1106
+tpe_top_eco1,bench_workload_accepted_per_kcycle,667
+tpe_top_eco1,cell_area_um2,5861.26
+tpe_top_eco1,core_area_um2,199956
+tpe_top_eco1,die_area_um2,199956
+tpe_top_eco1,excepted_endpoints,6606
+tpe_top_eco1,exceptions,13
+tpe_top_eco1,hold_slack_ns,0.0119
+tpe_top_eco1,max_delays_ns,15.222
+tpe_top_eco1,period_ns,1.111
+tpe_top_eco1,power_mw,221.935
+tpe_top_eco1,setup_slack_ns,0.052983
+tpe_top_eco1,synth_cells,19496
+tpe_top_eco1,timed_endpoints,71373
+tpe_top_eco1,wire_length_um,542480
