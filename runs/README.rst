@@ -280,7 +280,8 @@ surviving mutants), ``make-signoff-1.rst`` (the whole sign-off of a clean checko
 runs of both levels), ``scoreboard-proof-1.rst`` (the scoreboard index below its depth),
 ``eco1-1.rst`` (the ECO-1 trials on the released top), ``drc-seeds-2.rst`` (the top's further
 DRC draws and one on the ECO top), ``make-signoff-2.rst`` (the whole sign-off of Release 1.1 from a
-clean checkout) and ``release-2.rst`` (the release runs of the three configurations).
+clean checkout), ``handoff-3.rst`` (the hand-off of Release 1.1, read back) and ``release-2.rst``
+(the release runs of the three configurations).
 
 ``signoff.csv`` holds each level's main figures as the sign-off command wrote them with
 ``--record`` (the slice's and the top's from ``make-signoff-1``, unchanged by
