@@ -26,29 +26,46 @@ that its windows could be counted with the others.
      - Markers beyond the stock rules
      - Markers in stock rules (not judged)
      - Time on 3 threads
+   * - default (``make-signoff-2``'s release run)
+     - 408 (399)
+     - 399
+     - 399
+     - 0
+     - (in the whole run)
+     - within the run
+   * - 1
+     - 408 (404)
+     - 214
+     - 613
+     - 0
+     - 374,243
+     - 5,727 s
    * - 2
      - 408 (404)
-     - 404
-     - 404
+     - 164
+     - 777
      - 0
      - 374,238
      - 5,304 s
    * - 3
      - 408 (403)
-     - 205
-     - 609
+     - 145
+     - 922
      - 0
      - 371,252
      - 5,233 s
    * - 4
      - 408 (398)
-     - 156
-     - 765
+     - 97
+     - 1,019
      - 0
      - 373,220
      - 5,109 s
 
-Every run passed (``PASS drc 3 of 3 items passed``).
+Every run passed (``PASS drc 3 of 3 items passed``). Seed 1 found the same number of markers in
+the stock rules as in ``drc-seeds-1``. The five draws covered at least 1,019 of the top's 2,040
+windows; the draws overlap more with each seed, so about half of the top is still unchecked by
+the deck.
 
 ECO-1 top
 ---------
