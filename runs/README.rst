@@ -260,6 +260,16 @@ record of each run that decided something is in this folder.
      - 0
      - die 392.256 x 509.760 um; ECO 87 cells added, 16 removed
      - ``6878df8``
+   * - release-2
+     - slice, top, ECO top
+     - release runs of the sign-off command, SIGNOFF PASS at all three
+     - +38.1 slice, +53.6 top, +53.0 ECO top
+     - 0
+     - +16.8, +17.0, +11.9
+     - 0
+     - 0
+     - die 392.256 x 509.760 um
+     - ``760c392``
 
 Records: ``depth_trial.rst`` (scoreboard depth), ``place-2.rst`` (first
 placement of both levels on the sized floorplan), ``signoff-slice-1.rst``
