@@ -8,6 +8,7 @@ include tools/verify.mk
 include model/model.mk
 -include flow/handoff.mk
 -include tools/bist.mk
+-include flow/grade_1ghz_bench.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all test ci checks model-tests bench signoff signoff-slice signoff-top signoff-eco1 early clean own-checks cells-check \
