@@ -4,6 +4,7 @@ PYTHON ?= python3
 include tools/tools.mk
 include flow/flow.mk
 include flow/eco1.mk
+include flow/grade_1ghz.mk
 include tools/verify.mk
 include model/model.mk
 -include flow/handoff.mk
