@@ -86,7 +86,8 @@ power-ratio: tpe_top-final $(BUILD_DIR)/flat/tpe_top.spef
 # The ECO top has no placed database, since the ECO stage started from the released routed one, so
 # the floorplan is checked on its final DEF and the scan shift runs on its final netlist.
 own-checks-eco1: flat-timing-eco1 flat-clock-tree-eco1 cells-check-eco1 floorplan-check-eco1 scan-shift-tpe_top_eco1 \
-  reset-x-tpe_top_eco1 reset-x-tpe_top_eco1-netlist reset-x-tpe_top_eco1-final power-ratio-eco1 bist-netlist-eco1 | preflight
+  reset-x-tpe_top_eco1 reset-x-tpe_top_eco1-netlist reset-x-tpe_top_eco1-final power-ratio-eco1 bist-netlist-eco1 \
+  ir-drop-eco1 ir-maps-eco1 | preflight
 
 FLAT_ECO1_DIR = $(BUILD_DIR)/flat-eco1
 $(eval $(call flat_rules,$(FLAT_ECO1_DIR),$(ECO1_DIR)))
@@ -112,6 +113,23 @@ power-ratio-eco1: eco1-final $(FLAT_ECO1_DIR)/tpe_top.spef $(ECO1_SRC)/rtl.done 
 	  --slice-spef $(BUILD_DIR)/tpe_slice/9_views/tpe_slice.spef --rtl $(ECO1_SRC)/rtl --bench $(ECO1_BENCH) \
 	  --simulator '$(RUN_POWER_SIM)' --analysis '$(RUN_POWER_ANALYSIS)' --out $(BUILD_DIR)/power/tpe_top_eco1 \
 	  --threads $(POWER_THREADS)
+
+# static drop of the ECO top and a slice together at 1.25 times full load, from their whole sign-off runs
+# A run of the ECO top's levels, power and ir checks alone can stand in with ECO1_SIGNOFF_RUN, beside a
+# whole run of the slice in the same folder, since the levels check looks for the slice's run there.
+.PHONY: ir-drop-eco1 ir-maps-eco1
+ECO1_SIGNOFF_RUN ?= $(BUILD_DIR)/signoff/tpe_top_eco1
+SLICE_SIGNOFF_RUN ?= $(BUILD_DIR)/signoff/tpe_slice
+ir-drop-eco1:
+	$(PYTHON) tests/check_ir_sum.py --top $(ECO1_SIGNOFF_RUN) --slice $(SLICE_SIGNOFF_RUN)
+
+ir-maps-eco1:
+	$(PYTHON) flow/ir_map.py $(ECO1_SIGNOFF_RUN)/ir --level tpe_top_eco1 --def $(ECO1_DIR)/8_final.def \
+	  --bin 2 --block-prefix u_slice --label "$(IR_LABEL)" --out doc/images
+
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+ir-drop-eco1 ir-maps-eco1: | signoff-eco1
+endif
 
 # maps of the static drop at full load, from the whole sign-off runs' own drop data
 IR_LABEL ?= $(shell git rev-parse --short HEAD)
