@@ -558,6 +558,32 @@ cycles. This is the specification's full-miss bound. ``test=workload``
 prints the rate it reaches, and on the RTL it reached the bound with the
 bench's fabric answering within 1 to 3 ``clk_fabric`` cycles.
 
+The bound follows from the two clock periods. The fill port carries one
+address per ``clk_fabric`` cycle on each channel, so 1,000 core cycles carry
+at most 1,000 x (``clk_core`` period) / (``clk_fabric`` period) addresses.
+The testbench takes the core period from its ``+period_ns`` argument and holds
+``test=workload`` to the whole addresses of that bound less 1%, rounded up, to
+allow for the rounding of its window.
+
+.. list-table:: Full-miss bound by speed grade
+   :header-rows: 1
+
+   * - Speed grade
+     - ``clk_core`` period (ns)
+     - ``clk_fabric`` period (ns)
+     - Bound (per 1,000 core cycles)
+     - Testbench minimum
+   * - 900 MHz
+     - 1.111
+     - 1.666
+     - 667
+     - 660
+   * - 1 GHz
+     - 1.000
+     - 1.666
+     - 600
+     - 594
+
 The scoreboard sets the fabric latency at which the bound is still reached.
 With the requests spread evenly, each slice takes 667 / 8 = 83 misses per
 1,000 cycles. A slice holds 10 entries, about two of which stay reserved for
