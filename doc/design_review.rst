@@ -10,7 +10,8 @@ Results and Decisions), and rows D1 to D9 from checking the RTL and layout again
 Taconite-TPE specification and Taconite-TPE interface. Rows E1 to E3 come from a
 review of ECO-1 (Taconite-TPE specification, section ECO-1) against the
 released RTL and documents, before the patch was written; their bench runs are
-those of the patched bench. Bench runs are named by
+those of the patched bench. Row G1 comes from a review of the 1 GHz speed
+grade, and its bench runs are those of the grade's bench. Bench runs are named by
 their ``test=`` argument (Taconite-TPE specification, section Verification),
 the Murphi models by file with the names of their counterexample cases in
 ``tests/cases/model_counterexamples.txt``, and the project's own checks by
@@ -379,5 +380,17 @@ Closed
      - the frozen check of the ECO's sign-off run (16 removed and 9 added
        cells listed, every other start cell in place) and ``make
        eco1-frozen-check``
+   * - G1
+     - The full-miss bound of the bench does not hold at 1 GHz. With
+       ``clk_core`` at 1.000 ns and ``clk_fabric`` at 1.666 ns the fill port
+       carries at most 600 addresses per 1,000 core cycles, and ``workload``
+       reaches 598, which the released bench's fixed minimum of 660 fails.
+     - minor
+     - The minimum is derived from the core and fabric periods (660 at
+       1.111 ns, 594 at 1.000 ns) in a bench patch of the grade, its only
+       test change, and the grade's limits hold
+       ``bench_workload_accepted_per_kcycle`` to at least 594.
+     - ``workload`` of the grade's bench at the slice and the top (598
+       against 594), and the goal in the grade's limits
 
 No row is open.
