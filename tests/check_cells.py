@@ -6,6 +6,7 @@ from design_data import CheckError, cell_kind, read_verilog, threshold, trace_ba
 
 SLVT_LIMIT_PCT = 25.0
 GATED_MINIMUM_PCT = 90.0
+THRESHOLD_NAMES = {"R": "rvt", "L": "lvt", "SL": "slvt"}
 
 
 class Census:
@@ -47,6 +48,8 @@ def main():
     parser.add_argument("--top")
     parser.add_argument("--block", action="append", default=[],
                         help="MASTER=NETLIST of a hardened block, counted once for each instance")
+    parser.add_argument("--threshold-figures", action="store_true",
+                        help="also give the cells of each threshold, none included, as figures")
     arguments = parser.parse_args()
 
     netlist = read_verilog(arguments.netlist, arguments.top)
@@ -74,6 +77,12 @@ def main():
         raise CheckError(f"{arguments.netlist}: no flops")
     slvt_pct = 100.0 * census.thresholds["SL"] / census.cells()
     gated_pct = 100.0 * (census.flops - census.ungated()) / census.flops
+    if arguments.threshold_figures:
+        unknown = sorted(set(census.thresholds) - set(THRESHOLD_NAMES))
+        if unknown:
+            raise CheckError(f"cells of threshold {', '.join(unknown)} are not counted as RVT, LVT or SLVT")
+        for mark, name in THRESHOLD_NAMES.items():
+            print(f"FIGURE {name}_cells {census.thresholds[mark]}")
     print(f"FIGURE slvt_share_pct {slvt_pct:.2f}")
     print(f"FIGURE gated_flop_pct {gated_pct:.2f}")
 

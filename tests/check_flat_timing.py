@@ -11,8 +11,10 @@ NUMBER = r"-?\d+(?:\.\d+)?"
 
 # A slice port gets 550 ps of outside delay on a 1,111 ps period with 33 ps of setup uncertainty,
 # so the top may take 550 ps up to an input pin and the slice 528 ps up to an output pin.
+PERIOD_PS = 1111.0
+SETUP_UNCERTAINTY_PS = 33.0
 TOP_SIDE_BUDGET_PS = 550.0
-SLICE_SIDE_BUDGET_PS = 1111.0 - 550.0 - 33.0
+SLICE_SIDE_BUDGET_PS = PERIOD_PS - TOP_SIDE_BUDGET_PS - SETUP_UNCERTAINTY_PS
 
 
 class Path:
@@ -137,10 +139,10 @@ def parse_report(text, name):
     return report
 
 
-def crossing_summary(report):
+def crossing_summary(report, slice_budget=SLICE_SIDE_BUDGET_PS):
     for slice in report.slices:
         words = []
-        for side, budget, part in (("in", TOP_SIDE_BUDGET_PS, "top"), ("out", SLICE_SIDE_BUDGET_PS, "slice")):
+        for side, budget, part in (("in", TOP_SIDE_BUDGET_PS, "top"), ("out", slice_budget, "slice")):
             for kind in KINDS.values():
                 worst = min((path for path in report.paths if path.kind == kind and path.scope == f"{slice}.{side}"),
                             key=lambda path: path.slack)
@@ -155,7 +157,12 @@ def main():
     parser = argparse.ArgumentParser(description="Setup and hold slack of both levels timed flat.")
     parser.add_argument("reports", nargs="+")
     parser.add_argument("--corners", default="slow,fast", help="corners that must be reported, comma separated")
+    parser.add_argument("--period-ps", type=float, default=PERIOD_PS,
+                        help="core clock period, of which the slice's side of a port takes what the top leaves")
     arguments = parser.parse_args()
+    if arguments.period_ps <= TOP_SIDE_BUDGET_PS + SETUP_UNCERTAINTY_PS:
+        raise CheckError(f"a period of {arguments.period_ps:g} ps leaves the slice no side of its ports")
+    slice_budget = arguments.period_ps - TOP_SIDE_BUDGET_PS - SETUP_UNCERTAINTY_PS
 
     reports = {}
     for name in arguments.reports:
@@ -176,7 +183,7 @@ def main():
         for kind in KINDS.values():
             path = min((path for path in report.paths if path.kind == kind), key=lambda path: path.slack)
             print(f"  worst {kind} {path.slack:.1f} ps: {path.start} to {path.end}")
-        crossing_summary(report)
+        crossing_summary(report, slice_budget)
         for kind in KINDS.values():
             print(f"FIGURE flat_{kind}_slack_ps_{corner} {report.worst[kind]:.1f}")
             print(f"FIGURE flat_{kind}_tns_ps_{corner} {report.tns[kind]:.1f}")

@@ -31,6 +31,7 @@ SRAM_ESTIMATE_MW = {"fakeram_256x64": 2.0, "fakeram7_256x32": 1.2}
 TOTAL_TOLERANCE = 0.01
 CLOCK_RATE_TOLERANCE = 0.01
 NUMBER = r"[-+]?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?"
+DEFAULT_SDC = REPOSITORY / "constraints" / "tpe_top.sdc"
 
 
 def sequential_model(base):
@@ -198,11 +199,11 @@ def bench_window(log, run=None):
     return start, end, text
 
 
-def simulate(simulator, files, out, blocks, threads):
+def simulate(simulator, files, out, blocks, threads, plusargs=()):
     # a run of the whole test for its window and verdict, then a run that records the window
     command = [*simulator, "--files", str(files), "--top", BENCH_TOP, "--design", DESIGN_PATH,
                "--work", str(out / "simulation")]
-    jobs = {run: ([*command, "--", f"+test={run}"], out / f"{run}.bench.log") for run in RUNS}
+    jobs = {run: ([*command, "--", f"+test={run}", *plusargs], out / f"{run}.bench.log") for run in RUNS}
     codes = run_together(jobs, RUN_SECONDS, out, threads)
     windows = {}
     for run, (_, log) in jobs.items():
@@ -216,7 +217,7 @@ def simulate(simulator, files, out, blocks, threads):
         activity = out / f"{run}.saif"
         activity.unlink(missing_ok=True)
         jobs[run] = ([*command, "--activity", str(activity), "--from-ps", f"{round(start * 1000)}", "--",
-                      f"+test={run}", f"+window_start_ns={start:.0f}", f"+window_end_ns={end:.0f}"],
+                      f"+test={run}", *plusargs, f"+window_start_ns={start:.0f}", f"+window_end_ns={end:.0f}"],
                      out / f"{run}.dump.log")
     codes = run_together(jobs, RUN_SECONDS, out, threads)
     for run, (_, log) in jobs.items():
@@ -296,13 +297,13 @@ def liberty_files(masters):
     return files
 
 
-def measure(analysis, top_netlist, slice_netlist, top_spef, slice_spef, blocks, out, threads):
+def measure(analysis, top_netlist, slice_netlist, top_spef, slice_spef, blocks, out, threads, sdc=DEFAULT_SDC):
     masters = netlist_masters([(top_netlist, "tpe_top"), (slice_netlist, "tpe_slice")])
     macros = sorted(master for master in masters if not STANDARD_CELL.search(master) and master != "tpe_slice")
     environment = dict(os.environ, SIGNOFF_MODE="func", POWER_TOP="tpe_top",
                        POWER_LIBERTY=" ".join(map(str, liberty_files(masters))),
                        POWER_NETLISTS=f"{Path(slice_netlist).resolve()} {Path(top_netlist).resolve()}",
-                       POWER_SDC=str(REPOSITORY / "constraints" / "tpe_top.sdc"), POWER_SCOPE=DUT_SCOPE,
+                       POWER_SDC=str(Path(sdc).resolve()), POWER_SCOPE=DUT_SCOPE,
                        POWER_TOP_SPEF=str(Path(top_spef).resolve()), POWER_BLOCK_SPEF=str(Path(slice_spef).resolve()),
                        POWER_BLOCKS=" ".join(blocks), POWER_MACROS=" ".join(macros))
     command = [*analysis, str(REPOSITORY / "tests" / "power" / "power_report.tcl")]
@@ -594,6 +595,10 @@ def main():
     parser.add_argument("--threads", type=int, default=4, help="runs at a time")
     parser.add_argument("--rtl", type=Path, default=REPOSITORY / "rtl", help="folder of the design package")
     parser.add_argument("--bench", type=Path, default=REPOSITORY / "tb", help="folder of the bench and its file list")
+    parser.add_argument("--sdc", type=Path, default=DEFAULT_SDC,
+                        help="constraints of the top, whose clock periods the analysis takes")
+    parser.add_argument("--plusarg", action="append", default=[],
+                        help="plusargument given to every simulation run, such as +period_ns=1.000")
     parser.add_argument("--report", action="append", default=[], help="RUN=PATH of a power report")
     parser.add_argument("--bench-log", action="append", default=[], help="RUN=PATH of a simulation log")
     parser.add_argument("--activity", action="append", default=[], help="RUN=PATH of an activity file")
@@ -621,6 +626,11 @@ def main():
         for folder in (arguments.rtl, arguments.bench):
             if not folder.is_dir():
                 raise CheckError(f"{folder} does not exist")
+        if not arguments.sdc.is_file():
+            raise CheckError(f"{arguments.sdc} does not exist")
+        malformed = [plusarg for plusarg in arguments.plusarg if not re.fullmatch(r"\+\w+(=\S+)?", plusarg)]
+        if malformed:
+            raise CheckError(f"{malformed[0]} is not a plusargument")
         if arguments.threads < 1:
             raise CheckError("--threads must be at least 1")
         out.mkdir(parents=True, exist_ok=True)
@@ -628,13 +638,13 @@ def main():
                   if master == "tpe_slice"]
         files = simulation_files(arguments.top, arguments.slice, out, arguments.rtl.resolve(), arguments.bench.resolve())
         started = time.monotonic()
-        windows = simulate(shlex.split(arguments.simulator), files, out, blocks, arguments.threads)
+        windows = simulate(shlex.split(arguments.simulator), files, out, blocks, arguments.threads, arguments.plusarg)
         print(f"simulation runs: {time.monotonic() - started:.0f} s")
         for run, (start, end) in windows.items():
             print(f"{run}: window {start:.0f} to {end:.0f} ns")
         started = time.monotonic()
         measure(shlex.split(arguments.analysis), arguments.top, arguments.slice, arguments.top_spef,
-                arguments.slice_spef, blocks, out, arguments.threads)
+                arguments.slice_spef, blocks, out, arguments.threads, arguments.sdc)
         print(f"power analysis: {time.monotonic() - started:.0f} s")
         print(f"netlists {Path(arguments.top).resolve()} and {Path(arguments.slice).resolve()}, typical corner, "
               f"parasitics of both levels")

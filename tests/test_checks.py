@@ -112,6 +112,13 @@ def test_cells_fail(case, message):
     fails("check_cells.py", CASES / case, message=message)
 
 
+def test_cells_threshold_figures():
+    output = passes("check_cells.py", CASES / "cells_good.v", "--threshold-figures")
+    assert "FIGURE slvt_cells 3" in output
+    assert "FIGURE slvt_cells" not in passes("check_cells.py", CASES / "cells_good.v")
+    fails("check_cells.py", CASES / "cells_slvt.v", "--threshold-figures", message="FAIL SLVT share 35.71% is above 25%")
+
+
 def test_cells_count_blocks():
     output = passes("check_cells.py", CASES / "cells_top.v", "--block", f"cells_demo={CASES / 'cells_good.v'}")
     assert "FIGURE gated_flop_pct 90.48" in output
@@ -242,6 +249,14 @@ def test_flat_timing_fails(case, message):
 
 def test_flat_timing_needs_every_corner():
     fails("check_flat_timing.py", CASES / "flat_slow.rpt", message="no report of corner fast")
+
+
+def test_flat_timing_takes_the_period():
+    output = passes("check_flat_timing.py", CASES / "flat_slow.rpt", CASES / "flat_fast.rpt", "--period-ps", "1000")
+    assert "(slice side" in output and "of 417)" in output
+    assert "of 528)" not in output
+    fails("check_flat_timing.py", CASES / "flat_slow.rpt", CASES / "flat_fast.rpt", "--period-ps", "583",
+          message="leaves the slice no side of its ports")
 
 
 # flow outputs

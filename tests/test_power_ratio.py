@@ -337,3 +337,35 @@ def test_bench_folder_must_exist(tmp_path):
          "--out", tmp_path / "out"], capture_output=True, text=True, timeout=60)
     assert result.returncode == 1
     assert f"FAIL {tmp_path / 'tb'} does not exist" in result.stdout
+
+
+# the grade's period, given to the simulation runs and taken from its constraints
+
+def test_plusargs_reach_every_run(tmp_path, monkeypatch):
+    seen = {}
+
+    def record(jobs, seconds, cwd, limit, environments=None):
+        seen.update(jobs)
+        raise CheckError("recorded")
+
+    monkeypatch.setattr(check_power_ratio, "run_together", record)
+    with pytest.raises(CheckError, match="recorded"):
+        check_power_ratio.simulate(["simulate"], tmp_path / "files.f", tmp_path, ["u_slice0"], 1, ["+period_ns=1.000"])
+    assert sorted(seen) == sorted(RUNS)
+    for run, (command, _) in seen.items():
+        assert command[command.index("--") + 1:] == [f"+test={run}", "+period_ns=1.000"]
+
+
+@pytest.mark.parametrize("arguments, message", [
+    (["--plusarg", "period_ns=1.000"], "period_ns=1.000 is not a plusargument"),
+    (["--sdc", "missing.sdc"], "missing.sdc does not exist"),
+])
+def test_grade_options_fail(tmp_path, arguments, message):
+    netlist = tmp_path / "netlist.v"
+    netlist.write_text("module tpe_top ();\nendmodule\n")
+    result = subprocess.run(
+        [sys.executable, TESTS / "check_power_ratio.py", "--top", netlist, "--slice", netlist, "--top-spef", netlist,
+         "--slice-spef", netlist, "--simulator", "true", "--analysis", "true", *arguments,
+         "--out", tmp_path / "out"], capture_output=True, text=True, timeout=60, cwd=tmp_path)
+    assert result.returncode == 1
+    assert message in result.stdout

@@ -74,11 +74,17 @@ module bist_netlist_tb;
 
   `include "bist_memories.svh"
 
-  // core clock of 1111 ps in whole picoseconds, fabric clock of 1666 ps, test clock of 10 ns
+  // core clock of 1111 ps in whole picoseconds, or +period_ns, fabric clock of 1666 ps, test clock of 10 ns
+  real period_ns = 1.111;
+  int core_period_ps;
   initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    core_period_ps = int'($rtoi(period_ns * 1000.0 + 0.5));
+    if (core_period_ps < 2) $fatal(1, "core period of %0d ps", core_period_ps);
+    $display("core clock period %0d ps", core_period_ps);
     forever begin
-      #0.555 clk_core = 1'b1;
-      #0.556 clk_core = 1'b0;
+      #((core_period_ps / 2) / 1000.0) clk_core = 1'b1;
+      #((core_period_ps - core_period_ps / 2) / 1000.0) clk_core = 1'b0;
     end
   end
 
