@@ -10,6 +10,7 @@ include model/model.mk
 -include flow/handoff.mk
 -include tools/bist.mk
 -include flow/grade_1ghz_bench.mk
+-include flow/grade_1ghz_checks.mk tools/grade_1ghz_checks.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all test ci checks model-tests bench signoff signoff-slice signoff-top signoff-eco1 early clean own-checks cells-check \
