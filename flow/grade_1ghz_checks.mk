@@ -7,11 +7,11 @@ GRADE1GHZ_SLICE = $(BUILD_DIR)/tpe_slice_1ghz
 GRADE1GHZ_TOP = $(BUILD_DIR)/tpe_top_1ghz
 
 .PHONY: own-checks-1ghz flat-timing-1ghz flat-clock-tree-1ghz cells-check-1ghz floorplan-check-1ghz \
-  power-ratio-1ghz ir-sum-1ghz
+  power-ratio-1ghz ir-drop-1ghz
 
 own-checks-1ghz: flat-timing-1ghz flat-clock-tree-1ghz cells-check-1ghz floorplan-check-1ghz \
   scan-shift-tpe_slice_1ghz scan-shift-tpe_top_1ghz reset-x-tpe_top_1ghz reset-x-tpe_top_1ghz-netlist \
-  reset-x-tpe_top_1ghz-final power-ratio-1ghz bist-netlist-1ghz ir-sum-1ghz | preflight
+  reset-x-tpe_top_1ghz-final power-ratio-1ghz bist-netlist-1ghz ir-drop-1ghz | preflight
 
 # The layouts are read where they stand and are never prerequisites, so that no check here starts a
 # layout stage. A missing file fails the check.
@@ -87,16 +87,9 @@ power-ratio-1ghz: $(FLAT_1GHZ_DIR)/tpe_top.spef grade1ghz-sources
 	  --simulator '$(RUN_POWER_SIM)' --analysis '$(RUN_POWER_ANALYSIS)' --out $(GRADE1GHZ_CHECKS_DIR)/power \
 	  --threads $(POWER_THREADS)
 
-# static drop of both levels at 1.25 times full load, from the grade's own drop runs at full load
-# The top's run needs its levels check, which reads the grade slice's whole sign-off run, since
-# the slices' own current is left out of the top's drop without it.
-IR_1GHZ_DIR = $(GRADE1GHZ_CHECKS_DIR)/ir
-IR_1GHZ_THREADS ?= 4
-ir-sum-1ghz:
-	status=0; \
-	  signoff run signoff/tpe_slice_1ghz.toml --only lock,power,ir -j $(IR_1GHZ_THREADS) \
-	    --out $(IR_1GHZ_DIR)/tpe_slice_1ghz || status=1; \
-	  signoff run signoff/tpe_top_1ghz.toml --only lock,levels,power,ir -j $(IR_1GHZ_THREADS) \
-	    --out $(IR_1GHZ_DIR)/tpe_top_1ghz || status=1; \
-	  $(PYTHON) tests/check_ir_sum.py --top $(IR_1GHZ_DIR)/tpe_top_1ghz --slice $(IR_1GHZ_DIR)/tpe_slice_1ghz || status=1; \
-	  exit $$status
+# static drop of the grade's top and a slice together at 1.25 times full load, from the grade's
+# whole sign-off runs, as for the ECO top
+GRADE1GHZ_TOP_SIGNOFF_RUN ?= $(BUILD_DIR)/signoff/tpe_top_1ghz
+GRADE1GHZ_SLICE_SIGNOFF_RUN ?= $(BUILD_DIR)/signoff/tpe_slice_1ghz
+ir-drop-1ghz:
+	$(PYTHON) tests/check_ir_sum.py --top $(GRADE1GHZ_TOP_SIGNOFF_RUN) --slice $(GRADE1GHZ_SLICE_SIGNOFF_RUN)
