@@ -14,23 +14,26 @@ changes.
 
 The slice is built from ``rtl/`` and the top from the ECO-1 copy. The slice's
 bench runs the ECO-1 top around it, as Release 1.1 simulates the slice, and
-every run of both levels has ``+period_ns=1.000``. Both levels were run on
-the files of commit ``a0266df`` after ``make grade1ghz-sources``, one after the
-other on 4 threads::
+every run of both levels has ``+period_ns=1.000``. Both levels were first run
+with the first sign-off configurations of the grade (commit ``f5560c4``), one
+after the other on 4 threads::
 
     signoff run signoff/tpe_slice_1ghz.toml --only lock,design,bench -j 4 --out build/grade_1ghz/signoff/bench-slice
     signoff run signoff/tpe_top_1ghz.toml --only lock,design,bench -j 4 --out build/grade_1ghz/signoff/bench-top
 
-Both verdicts were SIGNOFF PARTIAL with lock, design and bench passing, and
-the bench took 90 s at the slice and 94 s at the top. Every run applied
-``clk_core`` at 1.0 ns and printed BENCH PASS. The slice gave::
+and again through ``make bench-1ghz``, which runs the same two commands, on
+commit ``64581f3`` with the completed configurations. All four verdicts were
+SIGNOFF PARTIAL with lock, design and bench passing and the same figures. The
+bench took 90 s and 94 s in the first pass and 118 s and 128 s in the second.
+Every run applied ``clk_core`` at 1.0 ns and printed BENCH PASS. The slice
+gave::
 
-    PASS  bench        15 of 15 items passed, 90 s
+    PASS  bench        15 of 15 items passed, 118 s
     figures: bench_window_start_ns=1070 bench_window_end_ns=4070 bench_workload_accepted_per_kcycle=598 bench_accepted_per_kcycle=1000 bench_hit_latency_cycles=10
 
 and the top::
 
-    PASS  bench        17 of 17 items passed, 94 s
+    PASS  bench        17 of 17 items passed, 128 s
     figures: bench_window_start_ns=1070 bench_window_end_ns=4070 bench_workload_accepted_per_kcycle=598 bench_accepted_per_kcycle=1000 bench_hit_latency_cycles=10
 
 .. list-table::
