@@ -1876,3 +1876,74 @@ every mode and corner, and the layout checks. Power, drop, DRC, the bench,
 coverage and mutants were not run on the ECO top there. The bench of Release
 1.1 is a patch of the released bench (``eco/tb.patch``), which make applies to
 a copy as it does for the RTL.
+
+Speed grade of 1 GHz
+====================
+
+The 1 GHz grade is a second speed grade of Release 1.1 with ``clk_core`` at
+1.000 ns in the functional and BIST modes. It has the function of Release 1.1,
+and it is a drop-in for the 900 MHz part: both levels keep the outline,
+floorplan, macro places, pins and pin order of Release 1.0, so chip
+integration changes only the timing views. ``clk_fabric`` stays at 1.666 ns,
+and ``tck`` and the shift clocks at 10 ns. Uncertainty, OCV, corners and the
+host and fill budgets are those of the 900 MHz grade, so the host side has
+111 ps less time inside the top.
+
+Method
+------
+
+The grade's levels are ``tpe_slice_1ghz`` and ``tpe_top_1ghz``, built by
+``make grade1ghz`` into ``build/tpe_slice_1ghz`` and ``build/tpe_top_1ghz``.
+The module and GDS top cell names stay ``tpe_slice`` and ``tpe_top``. The
+slice is built from ``rtl/`` and the top from the ECO-1 patched copy. The
+900 MHz grade's RTL, bench, constraints, scripts and results do not change.
+What differs by grade stands in files of its own:
+
+* the constraints ``constraints/tpe_slice_1ghz.sdc`` and
+  ``constraints/tpe_top_1ghz.sdc``, with the core period at 1,000 ps. The
+  slice's ports keep half the period less 100 ps of spine wire on each side,
+  so each port has 550 ps outside the slice.
+* the settings in ``flow/tpe_slice_1ghz`` and ``flow/tpe_top_1ghz``, which
+  read the released level's settings and add those of the grade.
+* the stages in ``flow/grade_1ghz.mk``, which run the released stage scripts
+  with the grade's constraints, settings and build folders.
+
+Synthesis maps at 1.000 ns with RVT and LVT, as for the 900 MHz grade. The
+floorplan, scan and grid stages are those of Release 1.0. The pin placer places
+pins by the netlist that it is given, so after the floorplan and again after
+the grid ``flow/grade_pins.tcl`` puts every signal pin at its shape and place
+in the released level's final DEF. Placement, clock tree, routing and the last
+repairs run with the released settings, and barred from SLVT.
+
+SLVT cells have the footprints of LVT ones. They come in only at the grade's
+threshold stage (``flow/grade_vt.tcl``), which runs on the routed top after
+its last repairs. Where setup on extracted wires is below 5 ps, it swaps
+cells of the failing paths to a faster threshold of the same footprint, so
+that no cell moves and no wire changes, and it then reads hold again in the
+functional and the shift mode and stops the flow if either misses. The slice
+meets its clock without the stage. SLVT stays at most 25% of the cells of
+each level and of the whole block. At SS and 100 C an SLVT cell leaks about
+six times an LVT one and about forty times an RVT one, so swaps are held to a
+working budget of about 2 mW of added leakage over the block, to keep the
+quarter-load ratio, which binds before the idle ratio, under 40%.
+
+The testbench is Release 1.1's, with the full-miss bound derived from the
+clock periods (`Full-miss throughput`_) as its only change, applied as
+``grade_1ghz/tb.patch`` to a copy after ECO-1's patch. Every run of the grade
+gets ``+period_ns=1.000``.
+
+No RTL change was needed. The find-first-free loop and the tag compare after
+the SRAM read, which the plan expected to set the grade, met 1.000 ns in the
+slice by placement and sizing alone (run ``grade-1ghz-1``).
+
+Sign-off
+--------
+
+Each level of the grade has its own sign-off configuration
+(``signoff/tpe_slice_1ghz.toml``, ``signoff/tpe_top_1ghz.toml``) with the
+grade's limits, the released level's checks, and a frozen table whose start is
+the released level's final DEF and which keeps ports, pins, pin order and
+outline. The top reads the grade slice's views, GDS and sign-off report. The
+drop is shared as 0.6% in the slice and 1.8% at the top, which is still 3% at
+1.25 times full load. The idle and quarter-load ratios are taken against the
+grade's own full load.

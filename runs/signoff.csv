@@ -16,6 +16,23 @@ tpe_slice,setup_slack_ns,0.03805
 tpe_slice,synth_cells,28995
 tpe_slice,timed_endpoints,43384
 tpe_slice,wire_length_um,235647
+tpe_slice_1ghz,bench_accepted_per_kcycle,1000
+tpe_slice_1ghz,bench_hit_latency_cycles,10
+tpe_slice_1ghz,bench_window_end_ns,4070
+tpe_slice_1ghz,bench_window_start_ns,1070
+tpe_slice_1ghz,bench_workload_accepted_per_kcycle,598
+tpe_slice_1ghz,cell_area_um2,4921.7
+tpe_slice_1ghz,core_area_um2,19968.8
+tpe_slice_1ghz,die_area_um2,20748.9
+tpe_slice_1ghz,excepted_endpoints,0
+tpe_slice_1ghz,exceptions,2
+tpe_slice_1ghz,hold_slack_ns,0.016965
+tpe_slice_1ghz,period_ns,1
+tpe_slice_1ghz,power_mw,27.7201
+tpe_slice_1ghz,setup_slack_ns,0.046244
+tpe_slice_1ghz,synth_cells,28976
+tpe_slice_1ghz,timed_endpoints,43384
+tpe_slice_1ghz,wire_length_um,238647
 tpe_top,bench_accepted_per_kcycle,1000
 tpe_top,bench_hit_latency_cycles,10
 tpe_top,bench_window_end_ns,4442
