@@ -10,8 +10,8 @@ Results and Decisions), and rows D1 to D9 from checking the RTL and layout again
 Taconite-TPE specification and Taconite-TPE interface. Rows E1 to E3 come from a
 review of ECO-1 (Taconite-TPE specification, section ECO-1) against the
 released RTL and documents, before the patch was written; their bench runs are
-those of the patched bench. Row G1 comes from a review of the 1 GHz speed
-grade, and its bench runs are those of the grade's bench. Bench runs are named by
+those of the patched bench. Rows G1 to G3 come from a review of the 1 GHz
+speed grade, and their bench runs are those of the grade's bench. Bench runs are named by
 their ``test=`` argument (Taconite-TPE specification, section Verification),
 the Murphi models by file with the names of their counterexample cases in
 ``tests/cases/model_counterexamples.txt``, and the project's own checks by
@@ -392,5 +392,40 @@ Closed
        ``bench_workload_accepted_per_kcycle`` to at least 594.
      - ``workload`` of the grade's bench at the slice and the top (598
        against 594), and the goal in the grade's limits
+   * - G2
+     - The plan's only fallback for the grade was a spine register in the
+       top, while the find-first-free loop (+29 ps flat at 1.111 ns, so
+       about -82 ps at 1.000 ns) and the tag compare after the SRAM read
+       (240 ps of derated clock-to-output) set the grade. A swap to SLVT
+       shortens a cell by 10 to 15% and leaves wires and the SRAM as they
+       are, so the loop's path of about 1,050 ps may not close by swaps.
+     - serious
+     - The slice is tried first, at placement at 1.000 ns, and the share of
+       wire in the loop is read before the top is started. After three
+       recorded attempts at one class of paths, the grade may recode the
+       find-first-free with its loop still in one cycle, or add a register
+       after the map cache read or in the spine within the hit latency of
+       11. The trial met 1.000 ns without either: synthesis at 1.000 ns
+       built the loop about 85 ps faster in logic, and its wire is 5% of
+       its delay.
+     - run ``grade-1ghz-1`` (the slice trial, with each path's logic, buffer
+       and wire delay) and the setup slack of the grade's sign-off runs
+   * - G3
+     - SLVT leakage was held to the idle ratio, while the quarter ratio binds.
+       Full load is fill-bound at 600 M addresses per second in both grades,
+       while the quarter-load run, paced in core cycles, rises by about 11%.
+       From 63.7 mW full and 22.3 mW quarter the quarter ratio reaches about
+       37% before any swap, and 40,000 cells swapped at about 65 nW each take
+       it past 40% while idle stays near 9%.
+     - serious
+     - Swaps are held to both ratios, with a working budget of about 2 mW of
+       added leakage over the block, a swap from RVT counting about forty
+       times an RVT cell's leakage, against the grade's own full load. The
+       grade's threshold stage swaps only cells of routed paths that miss
+       setup, and it used no SLVT: the quarter ratio stayed at 34.74%.
+     - the power ratio check on the grade's final netlists (``make
+       own-checks-1ghz``, run ``own-checks-1ghz-1``: idle 4.64% and quarter
+       load 34.74% of 69.58 mW) and the SLVT count of the cell check (0 at
+       each level)
 
 No row is open.
