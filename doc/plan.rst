@@ -1947,3 +1947,38 @@ outline. The top reads the grade slice's views, GDS and sign-off report. The
 drop is shared as 0.6% in the slice and 1.8% at the top, which is still 3% at
 1.25 times full load. The idle and quarter-load ratios are taken against the
 grade's own full load.
+
+Measured power of the grade
+---------------------------
+
+The power check runs the grade's ``workload``, ``idle`` and ``quarter`` tests
+on its final netlists at 1.000 ns, as for the 900 MHz grade (`Measured
+power`_), and takes the ratios against the grade's own full load. The figures
+are from run ``own-checks-1ghz-1``.
+
+.. list-table:: Standard-cell power of the whole block, 1 GHz grade, ``own-checks-1ghz-1``
+   :header-rows: 1
+
+   * - Load
+     - Standard cells (mW)
+     - Of which clock tree (mW)
+     - Of full load
+   * - idle
+     - 3.227
+     - 2.313
+     - 4.64%
+   * - quarter
+     - 24.173
+     - 9.248
+     - 34.74%
+   * - full
+     - 69.577
+     - 24.144
+     - 100%
+
+Full load rises from 63.70 mW to 69.58 mW, mostly in the clock tree, since
+the fill port holds the all-miss burst to the same address rate in both
+grades. The quarter-load run is paced in core cycles and rises with the clock,
+so its ratio stays near the 900 MHz grade's 35.03%. With the SRAMs' estimates
+and Liberty power, the whole block takes 226.4 mW at full load, 27.51 mW for
+a mean slice and 6.33 mW for the top's own logic.
