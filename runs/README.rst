@@ -270,6 +270,26 @@ record of each run that decided something is in this folder.
      - 0
      - die 392.256 x 509.760 um
      - ``760c392``
+   * - grade-1ghz-1
+     - 1 GHz slice, top
+     - slice trial at placement at 1.000 ns with and without SLVT, then both levels routed; top closed by the threshold stage
+     - slice +39.5, top +8.9 (flow)
+     - 0
+     - +17.2, +14.8
+     - 0
+     - 0
+     - released outline and pins; 0 SLVT
+     - ``0cb59e8``
+   * - grade-1ghz-signoff-1
+     - 1 GHz slice, top
+     - whole sign-off runs, SIGNOFF PASS at both levels
+     - +46.2 slice, +8.8 top
+     - 0
+     - +17.0, +14.6
+     - 0
+     - 0
+     - die 176.256 x 117.720 um and 392.256 x 509.760 um
+     - ``0cb59e8``
 
 Records: ``depth_trial.rst`` (scoreboard depth), ``place-2.rst`` (first
 placement of both levels on the sized floorplan), ``signoff-slice-1.rst``
@@ -290,8 +310,12 @@ surviving mutants), ``make-signoff-1.rst`` (the whole sign-off of a clean checko
 runs of both levels), ``scoreboard-proof-1.rst`` (the scoreboard index below its depth),
 ``eco1-1.rst`` (the ECO-1 trials on the released top), ``drc-seeds-2.rst`` (the top's further
 DRC draws and one on the ECO top), ``make-signoff-2.rst`` (the whole sign-off of Release 1.1 from a
-clean checkout), ``handoff-3.rst`` (the hand-off of Release 1.1, read back) and ``release-2.rst``
-(the release runs of the three configurations).
+clean checkout), ``handoff-3.rst`` (the hand-off of Release 1.1, read back), ``release-2.rst``
+(the release runs of the three configurations), ``ci-time-1.rst`` (CI on a fresh clone),
+``ir-eco1-1.rst`` (the ECO top's drop at 1.25 times full load and its maps), ``bench-1ghz-1.rst``
+(the 1 GHz grade's bench), ``grade-1ghz-1.rst`` (the grade's slice trial and first layouts),
+``own-checks-1ghz-1.rst`` (the project's own checks on the grade), ``grade-1ghz-signoff-1.rst``
+(the grade's whole sign-off runs) and ``ci-time-2.rst`` (CI with the grade's steps).
 
 ``signoff.csv`` holds each level's main figures as the sign-off command wrote them with
 ``--record`` (the slice's and the top's from ``make-signoff-1``, unchanged by

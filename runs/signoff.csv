@@ -51,6 +51,24 @@ tpe_top,setup_slack_ns,0.05359
 tpe_top,synth_cells,19622
 tpe_top,timed_endpoints,71313
 tpe_top,wire_length_um,540837
+tpe_top_1ghz,bench_accepted_per_kcycle,1000
+tpe_top_1ghz,bench_hit_latency_cycles,10
+tpe_top_1ghz,bench_window_end_ns,4070
+tpe_top_1ghz,bench_window_start_ns,1070
+tpe_top_1ghz,bench_workload_accepted_per_kcycle,598
+tpe_top_1ghz,cell_area_um2,5980.1
+tpe_top_1ghz,core_area_um2,199956
+tpe_top_1ghz,die_area_um2,199956
+tpe_top_1ghz,excepted_endpoints,6606
+tpe_top_1ghz,exceptions,13
+tpe_top_1ghz,hold_slack_ns,0.014609
+tpe_top_1ghz,max_delays_ns,15
+tpe_top_1ghz,period_ns,1
+tpe_top_1ghz,power_mw,227.63
+tpe_top_1ghz,setup_slack_ns,0.008753
+tpe_top_1ghz,synth_cells,19466
+tpe_top_1ghz,timed_endpoints,71373
+tpe_top_1ghz,wire_length_um,532614
 tpe_top_eco1,bench_accepted_per_kcycle,1000
 tpe_top_eco1,bench_hit_latency_cycles,10
 tpe_top_eco1,bench_window_end_ns,4442
