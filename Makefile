@@ -13,7 +13,8 @@ include model/model.mk
 -include flow/grade_1ghz_checks.mk tools/grade_1ghz_checks.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all test ci checks model-tests bench signoff signoff-slice signoff-top signoff-eco1 early clean own-checks cells-check \
+.PHONY: all test ci checks model-tests bench signoff signoff-slice signoff-top signoff-eco1 signoff-slice-1ghz signoff-top-1ghz \
+  early clean own-checks cells-check \
   floorplan-check power-ratio tap-proof scoreboard-proof ir-maps own-checks-eco1 flat-timing-eco1 \
   flat-clock-tree-eco1 cells-check-eco1 floorplan-check-eco1 power-ratio-eco1
 
@@ -40,13 +41,20 @@ early: tpe_slice-place tpe_top-place
 # --record writes each level's figures to runs/signoff.csv
 SIGNOFF_THREADS ?= 8
 SIGNOFF_ARGS ?= --record
-signoff: signoff-slice signoff-top signoff-eco1 own-checks own-checks-eco1
+signoff: signoff-slice signoff-top signoff-eco1 signoff-slice-1ghz signoff-top-1ghz own-checks own-checks-eco1 \
+  own-checks-1ghz
 signoff-slice: tpe_slice-final tpe_slice-views | preflight
 	signoff run signoff/tpe_slice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 signoff-top: signoff-slice tpe_top-final
 	signoff run signoff/tpe_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 signoff-eco1: signoff-top eco1-final eco1-sources eco1-frozen-check
 	signoff run signoff/tpe_top_eco1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
+
+# the 1 GHz grade, whose floorplan takes the released levels' pins
+signoff-slice-1ghz: signoff-slice tpe_slice_1ghz-final tpe_slice_1ghz-views | preflight
+	signoff run signoff/tpe_slice_1ghz.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
+signoff-top-1ghz: signoff-slice-1ghz tpe_top_1ghz-final
+	signoff run signoff/tpe_top_1ghz.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 # the project's own checks of what the sign-off command does not measure
 own-checks: flat-timing flat-clock-tree cells-check floorplan-check scan-shift-tpe_slice scan-shift-tpe_top \
