@@ -1,0 +1,12 @@
+module fakeram_256x64 (
+  output logic [63:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [63:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  // read data left undriven, for the job to drive or to make free in every cycle
+
+endmodule
