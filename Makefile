@@ -9,6 +9,7 @@ include tools/verify.mk
 include model/model.mk
 -include flow/handoff.mk
 -include tools/bist.mk
+-include tests/proofs.mk
 -include flow/grade_1ghz_bench.mk
 -include flow/grade_1ghz_checks.mk tools/grade_1ghz_checks.mk
 
