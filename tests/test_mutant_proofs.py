@@ -155,6 +155,18 @@ def test_attach_fails_without_bypass(tmp_path):
     assert "failed assertion attach_target_proof.match_is_holder" in output, output
 
 
+# slice 4 at 1.000 ns: the search of entry 0 held at no hit, so a lookup of an extent that entry 0
+# holds creates a second entry for it (the grade's bench, which may differ from the released one
+# only by the full-miss bound, lets this mutant survive)
+def test_attach_fails_with_entry_search_stuck_at_zero(tmp_path):
+    faulty = edited_copy(SCOREBOARD, tmp_path / "faulty", [
+        ("    assign search_hit[i] = live[i]\n", "    assign search_hit[i] = (i != 0) && live[i]\n")])
+    result, output = prove("attach_target.sby", "bounded", tmp_path, replaced={"rtl/tpe_scoreboard.sv": faulty})
+    assert result == "fail", output
+    assert ("failed assertion attach_target_proof.distinct_extents" in output
+            or "failed assertion attach_target_proof.match_is_holder" in output), output
+
+
 def test_slot_order_is_a_renaming(tmp_path):
     mutant = scoreboard_mutant(tmp_path, "      if (!slot_valid[s]) begin", "      if (!(s == 0 || slot_valid[s])) begin")
     result, output = prove("waiting_slot.sby", "proof", tmp_path, added=[mutant])

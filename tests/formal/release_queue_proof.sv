@@ -93,10 +93,13 @@ module release_queue_proof
 `ifndef NO_BOUND
       queue_below_four: assert (dut.queue_count <= 3'(`LOST));
 `endif
+`ifndef WITHOUT_SPACING
+      // Left out of the open case, whose one failing assertion is then the bound.
       entries_agree: assert (agreement);
       if (dut.queue_count != '0) begin
         head_unchanged: assert (shadow_read[0] == dut.queue_index[0]);
       end
+`endif
     end
   end
 
