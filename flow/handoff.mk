@@ -5,16 +5,25 @@ HANDOFF_MODES = func shift bist
 HANDOFF_CORNERS = slow typical fast
 
 # Each delivered folder holds one design under its own name. The ECO-1 top is delivered as tpe_top
-# from its own build folder, beside the released views of the slice.
-HANDOFF_LEVELS = $(LEVELS) tpe_top_eco1
+# from its own build folder, beside the released views of the slice. The 1 GHz grade's levels are
+# delivered as tpe_slice and tpe_top from theirs, with the grade's constraints and views.
+HANDOFF_LEVELS = $(LEVELS) tpe_top_eco1 $(GRADE_LEVELS)
 handoff_design = $(or $(handoff_design_$(1)),$(1))
 handoff_design_tpe_top_eco1 = tpe_top
+handoff_design_tpe_slice_1ghz = tpe_slice
+handoff_design_tpe_top_1ghz = tpe_top
 handoff_name = $(call handoff_design,$*)
+
+# the constraints and views that each level was laid out with
+handoff_grade = $(filter $(1),$(GRADE_LEVELS))
+handoff_sdc = constraints/$(if $(call handoff_grade,$(1)),$(1),$(call handoff_design,$(1))).sdc
+handoff_libs = $(if $(call handoff_grade,$(1)),$(GRADE_$(2)_LIBS),$($(2)_LIBS))
+handoff_cell_lefs = $(if $(call handoff_grade,$(1)),$(GRADE_CELL_LEFS),$(CELL_LEFS))
 
 handoff_files = $(1).gds $(1).lef $(1).v $(1).spef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) \
   $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
-handoff_block_lefs = $(foreach block,$($(1)_BLOCKS),$(HANDOFF_DIR)/$(block)/$(block).lef)
-handoff_block_libs = $(foreach block,$($(1)_BLOCKS),$(HANDOFF_DIR)/$(block)/$(block)_$(2).lib)
+handoff_block_lefs = $(foreach block,$($(1)_BLOCKS),$(HANDOFF_DIR)/$(block)/$(call handoff_design,$(block)).lef)
+handoff_block_libs = $(foreach block,$($(1)_BLOCKS),$(HANDOFF_DIR)/$(block)/$(call handoff_design,$(block))_$(2).lib)
 
 .PHONY: handoff handoff-check
 
@@ -24,8 +33,8 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/manifest.txt)
 # the layout. A level that is not built stops the hand-off at its first missing file.
 handoff_finals = $(addprefix $(BUILD_DIR)/$(1)/,8_final.odb 8_final.v 8_final.gds)
 
-$(HANDOFF_WORK)/tpe_top/inputs.hash: $(call handoff_block_lefs,tpe_top) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_block_libs,tpe_top,$(corner)))
+$(foreach level,tpe_top tpe_top_1ghz,$(eval $(HANDOFF_WORK)/$(level)/inputs.hash: $(call handoff_block_lefs,$(level)) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_block_libs,$(level),$(corner)))))
 
 # $(1): the target that builds the level
 define handoff_inputs_hash
@@ -45,7 +54,7 @@ $(HANDOFF_WORK)/tpe_top_eco1/inputs.hash: $(HANDOFF_WORK)/%/inputs.hash: constra
   $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_block_libs,tpe_top_eco1,$(corner))) FORCE
 	$(call handoff_inputs_hash,eco1-final)
 
-handoff_env = LEVEL=$(handoff_name) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SDC=constraints/$(handoff_name).sdc
+handoff_env = LEVEL=$(handoff_name) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SDC=$(call handoff_sdc,$*)
 
 # The flow's views script reads the final database through a link in the work folder and writes its
 # 9_views there, which leaves the level's own views alone. One session a corner, as in the flow.
@@ -54,12 +63,12 @@ $(HANDOFF_WORK)/%/views.done: $(HANDOFF_WORK)/%/inputs.hash
 	mkdir -p $(@D)/9_views
 	ln -s $(abspath $(BUILD_DIR)/$*/8_final.odb) $(@D)/8_final.odb
 	$(handoff_env) RESULTS=$(@D) SIGNOFF_MODE=func CORNER=fast \
-	  LIBS='$(FAST_LIBS) $(call handoff_block_libs,$*,fast)' $(RUN_LAYOUT) flow/views.tcl > $(@D)/9_views/fast.log 2>&1
+	  LIBS='$(call handoff_libs,$*,FAST) $(call handoff_block_libs,$*,fast)' $(RUN_LAYOUT) flow/views.tcl > $(@D)/9_views/fast.log 2>&1
 	$(handoff_env) RESULTS=$(@D) SIGNOFF_MODE=func CORNER=typical \
-	  LIBS='$(TYPICAL_LIBS) $(call handoff_block_libs,$*,typical)' \
+	  LIBS='$(call handoff_libs,$*,TYPICAL) $(call handoff_block_libs,$*,typical)' \
 	  $(RUN_LAYOUT) flow/views.tcl > $(@D)/9_views/typical.log 2>&1
 	$(handoff_env) RESULTS=$(@D) SIGNOFF_MODE=func CORNER=slow \
-	  LIBS='$(SLOW_LIBS) $(call handoff_block_libs,$*,slow)' $(RUN_LAYOUT) flow/views.tcl > $(@D)/9_views/slow.log 2>&1
+	  LIBS='$(call handoff_libs,$*,SLOW) $(call handoff_block_libs,$*,slow)' $(RUN_LAYOUT) flow/views.tcl > $(@D)/9_views/slow.log 2>&1
 	touch $@
 
 # Constraints of each mode as the timer holds them on the final layout, with the figures they give
@@ -70,8 +79,8 @@ $(HANDOFF_WORK)/%/sdc.done: $(HANDOFF_WORK)/%/views.done
 	mkdir -p $(@D)/sdc
 	for mode in $(HANDOFF_MODES); do \
 	  $(handoff_env) RESULTS=$(BUILD_DIR)/$* SIGNOFF_MODE=$$mode \
-	    LIBS='$(SLOW_LIBS) $(call handoff_block_libs,$*,slow)' \
-	    FAST_LIBS='$(FAST_LIBS) $(call handoff_block_libs,$*,fast)' \
+	    LIBS='$(call handoff_libs,$*,SLOW) $(call handoff_block_libs,$*,slow)' \
+	    FAST_LIBS='$(call handoff_libs,$*,FAST) $(call handoff_block_libs,$*,fast)' \
 	    HANDOFF_SDC=$(@D)/sdc/$(handoff_name)_$$mode.sdc FIGURES=$(@D)/sdc/reference_$$mode.rpt \
 	    $(RUN_LAYOUT) flow/handoff_sdc.tcl > $(@D)/sdc/$$mode.log 2>&1 || exit 1; \
 	done
@@ -97,8 +106,9 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval \
 # read-back of each mode from the delivered files alone, in the flow's timer and in OpenROAD
 # A hardened block is read by its delivered LEF and Liberty.
 handoff_check_env = LEVEL=$(handoff_name) THREADS=$(THREADS) SIGNOFF_MODE=$$mode HANDOFF=$(HANDOFF_DIR)/$* \
-  LIBS='$(SLOW_LIBS) $(call handoff_block_libs,$*,slow)' FAST_LIBS='$(FAST_LIBS) $(call handoff_block_libs,$*,fast)' \
-  TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS) $(call handoff_block_lefs,$*)'
+  LIBS='$(call handoff_libs,$*,SLOW) $(call handoff_block_libs,$*,slow)' \
+  FAST_LIBS='$(call handoff_libs,$*,FAST) $(call handoff_block_libs,$*,fast)' \
+  TECH_LEF=$(TECH_LEF) CELL_LEFS='$(call handoff_cell_lefs,$*) $(call handoff_block_lefs,$*)'
 
 $(HANDOFF_WORK)/%/readback.done: $(HANDOFF_DIR)/%/manifest.txt flow/handoff_check.tcl flow/handoff_figures.tcl
 	rm -rf $(@D)/readback
@@ -125,7 +135,7 @@ $(HANDOFF_WORK)/tpe_top_eco1/final_figures.log: $(HANDOFF_WORK)/tpe_top_eco1/rea
 	  { rm -f $@.new; echo "$(BUILD_DIR)/tpe_top_eco1/8_final.log: no final figures after the fill"; exit 1; }
 	mv $@.new $@
 
-handoff_block_netlists = $(foreach block,$($(1)_BLOCKS),--block $(block)=$(HANDOFF_DIR)/$(block)/$(block).v)
+handoff_block_netlists = $(foreach block,$($(1)_BLOCKS),--block $(call handoff_design,$(block))=$(HANDOFF_DIR)/$(block)/$(call handoff_design,$(block)).v)
 
 handoff-check: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/$(level)/readback.done) \
   $(handoff_flow_report_tpe_top_eco1)
