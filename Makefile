@@ -6,6 +6,7 @@ include flow/flow.mk
 include flow/eco1.mk
 include flow/grade_1ghz.mk
 include tools/verify.mk
+include tools/mutant_equiv.mk
 include model/model.mk
 -include flow/handoff.mk
 -include tools/bist.mk

@@ -56,21 +56,18 @@ def prove(job, task, tmp_path, added=(), replaced=None):
     pytest.fail(f"{job} {task} gave no decided result (exit {result.returncode}):\n{output[-4000:]}")
 
 
+# The lookup's text against a synthesized copy with an edit, by the project's equivalence target.
+# Only a decided result is returned: "equal" or "differs at PORT".
 def equivalent(gate, tmp_path):
-    if shutil.which("eqy") is None:
-        pytest.fail("eqy is not installed")
-    text = (FORMAL / "lookup_directory_bits.eqy").read_text()
-    assert text.count("MASKED_LOOKUP") == 1
-    config = tmp_path / "lookup.eqy"
-    config.write_text(text.replace("MASKED_LOOKUP", str(gate)))
-    result = subprocess.run(["eqy", "-f", "-j", "1", "-d", str(tmp_path / "eqy"), str(config)], cwd=REPOSITORY,
+    folder = tmp_path / "equiv"
+    result = subprocess.run(["make", "-s", "lookup-equiv", f"MASKED={gate}", f"EQUIV_OUT={folder}"], cwd=REPOSITORY,
                             capture_output=True, text=True, timeout=TIME_LIMIT)
     output = result.stdout + result.stderr
-    if result.returncode == 0 and "DONE (PASS" in output:
-        return "pass", output
-    if result.returncode == 2 and "DONE (FAIL" in output:
-        return "fail", output
-    pytest.fail(f"eqy gave no decided result (exit {result.returncode}):\n{output[-4000:]}")
+    verdict_file = folder / "result.txt"
+    verdict = verdict_file.read_text().strip() if verdict_file.exists() else ""
+    if result.returncode == 0 and (verdict == "equal" or verdict.startswith("differs at ")):
+        return verdict, output
+    pytest.fail(f"the lookup's equivalence gave no decided result (exit {result.returncode}, {verdict!r}):\n{output[-4000:]}")
 
 
 # slice 16 and top 2: bits of the fourth entry of an allocator's release queue
@@ -207,7 +204,7 @@ def test_lookup_ignores_directory_bits_27_to_0(tmp_path):
          "  localparam int BUFFER_DEPTH")] + [
         (f"<= dir_entry[{field}", f"<= dir_entry_masked[{field}") for field in ("DIR_VALID", "DIR_READ_ONLY", "DIR_POOL_LSB")])
     result, output = equivalent(masked, tmp_path)
-    assert result == "pass", output
+    assert result == "equal", output
 
 
 # bit 28 is the low bit of the pool number
@@ -218,8 +215,7 @@ def test_lookup_reads_directory_bit_28(tmp_path):
          "  localparam int BUFFER_DEPTH")] + [
         (f"<= dir_entry[{field}", f"<= dir_entry_masked[{field}") for field in ("DIR_VALID", "DIR_READ_ONLY", "DIR_POOL_LSB")])
     result, output = equivalent(masked, tmp_path)
-    assert result == "fail", output
-    assert "Failed to prove equivalence of partition tpe_lookup.s6_dir_pool" in output, output
+    assert result.startswith("differs at cmd_pool"), output
 
 
 def test_bist_reads_only_rows_it_wrote(tmp_path):
