@@ -290,6 +290,16 @@ record of each run that decided something is in this folder.
      - 0
      - die 176.256 x 117.720 um and 392.256 x 509.760 um
      - ``0cb59e8``
+   * - mutant-proofs-1
+     - slice and top RTL
+     - proofs of the surviving mutants, 20 cases pass and 1 expected failure
+     -
+     -
+     -
+     -
+     -
+     - slice 16, 28, 90 and top 2, 22 proved; slice 18 observable; grade slice 4 caught by a proof
+     - ``1afea6b``
 
 Records: ``depth_trial.rst`` (scoreboard depth), ``place-2.rst`` (first
 placement of both levels on the sized floorplan), ``signoff-slice-1.rst``
@@ -315,7 +325,8 @@ clean checkout), ``handoff-3.rst`` (the hand-off of Release 1.1, read back), ``r
 ``ir-eco1-1.rst`` (the ECO top's drop at 1.25 times full load and its maps), ``bench-1ghz-1.rst``
 (the 1 GHz grade's bench), ``grade-1ghz-1.rst`` (the grade's slice trial and first layouts),
 ``own-checks-1ghz-1.rst`` (the project's own checks on the grade), ``grade-1ghz-signoff-1.rst``
-(the grade's whole sign-off runs) and ``ci-time-2.rst`` (CI with the grade's steps).
+(the grade's whole sign-off runs), ``ci-time-2.rst`` (CI with the grade's steps) and
+``mutant-proofs-1.rst`` (proofs of the surviving mutants).
 
 ``signoff.csv`` holds each level's main figures as the sign-off command wrote them with
 ``--record`` (the slice's and the top's from ``make-signoff-1``, unchanged by
