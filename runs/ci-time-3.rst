@@ -16,6 +16,8 @@ Largest process                2.9 GB (maximum resident set 2,864,600 kB)
 
 The new step is ``mutant-proofs``: ``tests/test_mutant_proofs.py`` runs beside the other steps
 (20 passed, 1 expected failure, in 503 s) and the ``pytest`` step leaves that file out. The
-release-queue case that had failed in CI on commit ``9858b8d`` (its counterexample was reported
-for another assertion than the bound that the case names) now asserts only the bound. The time
+release-queue case that had failed in CI on commit ``9858b8d`` found a counterexample there, but
+its output did not name the bound that the case asks for; the printed log was cut off before the
+summary, so which assertion it named is not known, and the case passed in every run here. It now
+asserts only the bound, so that no other assertion can be the one reported. The time
 with the default thread counts on a quiet machine was not measured.
