@@ -52,10 +52,11 @@ signoff-top: signoff-slice tpe_top-final
 signoff-eco1: signoff-top eco1-final eco1-sources eco1-frozen-check
 	signoff run signoff/tpe_top_eco1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
-# the 1 GHz grade, whose floorplan takes the released levels' pins
-signoff-slice-1ghz: signoff-slice tpe_slice_1ghz-final tpe_slice_1ghz-views | preflight
+# the 1 GHz grade, whose floorplan takes the released levels' pins, and whose runs take the
+# grade's patched bench
+signoff-slice-1ghz: signoff-slice tpe_slice_1ghz-final tpe_slice_1ghz-views grade1ghz-sources | preflight
 	signoff run signoff/tpe_slice_1ghz.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
-signoff-top-1ghz: signoff-slice-1ghz tpe_top_1ghz-final
+signoff-top-1ghz: signoff-slice-1ghz tpe_top_1ghz-final grade1ghz-sources
 	signoff run signoff/tpe_top_1ghz.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 # the project's own checks of what the sign-off command does not measure

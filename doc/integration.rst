@@ -543,3 +543,29 @@ folders hold a block named ``tpe_top``, so a chip takes one of them.
 
 The sign-off figures of Release 1.1 are kept in the README and in the run
 records.
+
+1 GHz grade
+===========
+
+The 1 GHz grade (Taconite-TPE specification, section Speed grade of 1 GHz) is a
+drop-in for the 900 MHz part: the outline, the floorplan, the macro places, the
+pins, their order and layers, the bump grid and the clock entries are those of
+Release 1.0 at both levels, which the sign-off command's frozen check holds at
+each level. ``clk_core`` runs at 1.000 ns in the functional and BIST modes;
+``clk_fabric`` stays at 1.666 ns and ``tck`` and the shift clocks at 10 ns. The
+host and fill budgets outside the block are those of the 900 MHz part, so the
+chip gives the block the same 500 ps outside on the host port. The function is
+that of Release 1.1, with the status records of ECO-1. The full-miss workload is
+bounded by the fill port at 600 full misses per 1,000 core cycles (Taconite-TPE
+specification, section Full-miss throughput).
+
+``make handoff`` delivers the grade's slice into ``build/handoff/tpe_slice_1ghz/``
+and its top into ``build/handoff/tpe_top_1ghz/``, from the grade's build folders,
+under the design names ``tpe_slice`` and ``tpe_top`` and with the files of
+`Delivered files`_, made in the same way from the grade's constraints. The top's
+timing models and constraints are made with the grade slice's delivered views,
+and its GDS holds the grade slice's GDS. ``make handoff-check`` reads both
+folders back. A chip takes either the 900 MHz top or the grade's top, never both,
+since both hold a block named ``tpe_top``; the layout of every slice and of the
+top is new in the grade, so the netlists, scan patterns and GDS of the 900 MHz
+part do not serve it.
