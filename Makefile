@@ -141,6 +141,7 @@ ir-maps-eco1:
 
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 ir-drop-eco1 ir-maps-eco1: | signoff-eco1
+ir-drop-1ghz: | signoff-top-1ghz
 endif
 
 # maps of the static drop at full load, from the whole sign-off runs' own drop data
