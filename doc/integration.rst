@@ -569,3 +569,9 @@ folders back. A chip takes either the 900 MHz top or the grade's top, never both
 since both hold a block named ``tpe_top``; the layout of every slice and of the
 top is new in the grade, so the netlists, scan patterns and GDS of the 900 MHz
 part do not serve it.
+
+Run ``handoff-4`` built and read back the hand-off of all five folders from the
+build of a clean checkout. The grade's folders read back the final reports'
+worst setup and hold slack in every mode to 0.01 ps: +8.89 and +14.78 ps at the
+top, +39.45 and +17.18 ps in the slice (the layout timer's figures; the
+sign-off command's are in the README).

@@ -326,7 +326,8 @@ clean checkout), ``handoff-3.rst`` (the hand-off of Release 1.1, read back), ``r
 (the 1 GHz grade's bench), ``grade-1ghz-1.rst`` (the grade's slice trial and first layouts),
 ``own-checks-1ghz-1.rst`` (the project's own checks on the grade), ``grade-1ghz-signoff-1.rst``
 (the grade's whole sign-off runs), ``ci-time-2.rst`` (CI with the grade's steps) and
-``mutant-proofs-1.rst`` (proofs of the surviving mutants).
+``mutant-proofs-1.rst`` (proofs of the surviving mutants), ``handoff-4.rst`` (the hand-off of all
+five levels, read back)
 
 ``signoff.csv`` holds each level's main figures as the sign-off command wrote them with
 ``--record`` (the slice's and the top's from ``make-signoff-1``, unchanged by
