@@ -290,6 +290,16 @@ record of each run that decided something is in this folder.
      - 0
      - die 176.256 x 117.720 um and 392.256 x 509.760 um
      - ``0cb59e8``
+   * - make-signoff-3
+     - slice, top, ECO top, 1 GHz slice and top
+     - clean checkout to GDS, release runs of all five and own checks, SIGNOFF PASS at all five
+     - +38.1, +53.6, +53.0, +46.2, +8.8
+     - 0
+     - +16.8, +17.0, +11.9, +17.0, +14.6
+     - 0
+     - 0
+     - die 392.256 x 509.760 um at both grades
+     - ``9858b8d``
    * - mutant-proofs-1
      - slice and top RTL
      - proofs of the surviving mutants, 20 cases pass and 1 expected failure
@@ -326,8 +336,9 @@ clean checkout), ``handoff-3.rst`` (the hand-off of Release 1.1, read back), ``r
 (the 1 GHz grade's bench), ``grade-1ghz-1.rst`` (the grade's slice trial and first layouts),
 ``own-checks-1ghz-1.rst`` (the project's own checks on the grade), ``grade-1ghz-signoff-1.rst``
 (the grade's whole sign-off runs), ``ci-time-2.rst`` (CI with the grade's steps) and
-``mutant-proofs-1.rst`` (proofs of the surviving mutants), ``handoff-4.rst`` (the hand-off of all
-five levels, read back)
+``mutant-proofs-1.rst`` (proofs of the surviving mutants), ``make-signoff-3.rst`` (Release 1.2:
+the whole sign-off of a clean checkout with release runs of all five configurations) and
+``handoff-4.rst`` (the hand-off of all five levels, read back).
 
 ``signoff.csv`` holds each level's main figures as the sign-off command wrote them with
 ``--record`` (the slice's and the top's from ``make-signoff-1``, unchanged by
