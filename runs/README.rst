@@ -337,8 +337,9 @@ clean checkout), ``handoff-3.rst`` (the hand-off of Release 1.1, read back), ``r
 ``own-checks-1ghz-1.rst`` (the project's own checks on the grade), ``grade-1ghz-signoff-1.rst``
 (the grade's whole sign-off runs), ``ci-time-2.rst`` (CI with the grade's steps) and
 ``mutant-proofs-1.rst`` (proofs of the surviving mutants), ``make-signoff-3.rst`` (Release 1.2:
-the whole sign-off of a clean checkout with release runs of all five configurations) and
-``handoff-4.rst`` (the hand-off of all five levels, read back).
+the whole sign-off of a clean checkout with release runs of all five configurations) ,
+``handoff-4.rst`` (the hand-off of all five levels, read back), ``ci-time-3.rst`` (CI beside the
+release runs) and ``ci-time-4.rst`` (CI on a quiet machine).
 
 ``signoff.csv`` holds each level's main figures as the sign-off command wrote them with
 ``--record`` (the slice's and the top's from ``make-signoff-1``, unchanged by
