@@ -11,7 +11,11 @@ Taconite-TPE specification and Taconite-TPE interface. Rows E1 to E3 come from a
 review of ECO-1 (Taconite-TPE specification, section ECO-1) against the
 released RTL and documents, before the patch was written; their bench runs are
 those of the patched bench. Rows G1 to G3 come from a review of the 1 GHz
-speed grade, and their bench runs are those of the grade's bench. Bench runs are named by
+speed grade, and their bench runs are those of the grade's bench. Rows S1 to
+S6 of `Spare cells and ECO-2 review (B0 and B1)`_ come from a review of B0's
+spare cells and of ECO-2 (Taconite-TPE specification, section ECO-2), and
+their bench runs are those of B1's bench. They are cited with that section's
+name, since the rows of the second review carry the same names. Bench runs are named by
 their ``test=`` argument (Taconite-TPE specification, section Verification),
 the Murphi models by file with the names of their counterexample cases in
 ``tests/cases/model_counterexamples.txt``, and the project's own checks by
@@ -429,3 +433,85 @@ Closed
        each level)
 
 No row is open.
+
+Spare cells and ECO-2 review (B0 and B1)
+========================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - A spare flop marked dont_touch, as the other spares are, stops the
+       clock tree builder at B0.
+     - serious
+     - Only the combinational spares and the tie cells are dont_touch. The
+       spare flops are left to the clock tree, and the spare check confirms
+       on the final DEF that each one kept its place, master, tied input and
+       position in its chain.
+     - the spare check (``tests/check_spares.py``, ``make spare-check-b0``)
+       on B0's final DEFs, and B0's clock tree stage
+   * - S2
+     - The fill master's region has logic of both domains. With only
+       ``clk_fabric`` spare flops there, a change to its ``clk_core`` side
+       would have no spare flop of its domain in reach.
+     - serious
+     - The region holds ``clk_core`` spare flops as well as ``clk_fabric``
+       ones, each stitched into its own domain's chain. Every logic cell lies
+       within 25 um of a spare flop of its domain.
+     - the spare check on B0's final DEFs
+   * - S3
+     - B1's frozen table did not hold the clock wiring, so a reroute of the
+       changed nets could move clock wires without any check failing.
+     - serious
+     - B1 routes only the changed nets, with every other net held as special
+       wiring, and splices the new wires in. The clock wiring check finds
+       every clock net's wiring in B1 equal to B0's, and flat insertion and
+       skew are equal in both.
+     - the clock wiring check (``tests/check_clock_wiring.py``, ``make
+       clock-wiring-b1``) and the flat clock insertion and skew check on B1
+   * - S4
+     - The kit has no 2-input mux, and a metal-only change cannot add a clock
+       gate, so neither a select nor a register enable can be built as
+       synthesis builds it.
+     - minor
+     - A select is an AO22 with an inverter, and a new register's enable is a
+       hold term, an AO22 or AOI21 around a spare flop. The mix of spare
+       cells was checked by a dry run that maps ECO-1's patch onto B0's
+       spares.
+     - run ``spare-dry-run-1`` (ECO-1's patch mapped onto B0's spares)
+   * - S5
+     - The slice's spare flops sit behind the slice's entry clock gate, while
+       the top's are ungated leaves of ``clk_core`` and ``clk_fabric``. A
+       register made from a slice spare is clocked only while the entry gate
+       is open.
+     - minor
+     - No change. A register that a metal change adds in the slice is
+       clocked as the slice's other registers are. The registers of ECO-2
+       are in the top and use its ungated spares.
+     - equivalence and the gated-flop share of B0's slice, and the spare
+       check
+   * - S6
+     - A pool's threshold is written to 0, its flag falls, and a fabric reset
+       alone comes while that record is in flight. With every threshold at 0,
+       Release 1.1 asked for no recovery record, so the record could be lost
+       and the host kept a last record that showed the pool below (E1). A
+       record with number 0 also follows a wrap of the sequence, so the host
+       could not tell from the records that the fabric side had been reset.
+     - minor
+     - ECO-2, in Release 1.3 at stepping B1. After a fabric reset alone, the
+       recovery record is asked for if a threshold has been written since
+       the last core reset (``threshold_written``), and bit 84
+       (``record_after_reset``) marks the first record after a fabric reset.
+       Both registers are plain flops with a synchronous set or clear and no
+       clock gate, so that each maps onto a spare flop.
+     - ``status_recovery_zero``, ``status_no_threshold``,
+       ``status_both_resets``, ``status_wrap_bit84``, and ``status_resets``
+       with the expectations of stepping B1
+
+No row of this review is open.

@@ -502,7 +502,9 @@ a count that leaves every flag as it was asks for no record.
 From Release 1.1, the fill master writes one 16-byte record to the status
 address with ID 0xFF whenever the below flag of any pool changes, whether it
 rises or falls. Release 1.0 wrote a record only when a flag rose, and bits
-[127:76] of its record were 0.
+[127:76] of its record were 0. Release 1.1 added the sequence number in bits
+[83:76]. Release 1.3 at stepping B1 adds bit 84, which marks the first record
+after a fabric reset. Until then bits [127:84] were 0.
 
 At most one record write is outstanding, from its AW until its B has been
 taken. Flag changes that meet while a record is asked for or outstanding are
@@ -514,10 +516,10 @@ together, with the flags computed from the counts and thresholds of one
 ``clk_core`` cycle before the counts. While counts are changing, a record can
 therefore show a count on the other side of its threshold from its flag. Once
 the flags have stopped changing and the bound of `Record latency`_ has passed,
-the last record issued carries the current flags. There are two exceptions,
-described below: a fabric reset with every threshold at 0, and a core reset,
-which clears the flags without a record. A record write that returns an error
-is not repeated.
+the last record issued carries the current flags. A core reset is the one
+exception, since it clears the flags without a record (`Records after a
+reset`_). Before stepping B1, a fabric reset with every threshold at 0 was a
+second exception. A record write that returns an error is not repeated.
 
 .. list-table:: Status record
    :header-rows: 1
@@ -536,7 +538,9 @@ is not repeated.
      - below flags, pool ``p`` in bit ``72 + p``
    * - [83:76]
      - sequence number
-   * - [127:84]
+   * - [84]
+     - first record after a fabric reset
+   * - [127:85]
      - 0
 
 The sequence number is 0 in the first record after a fabric reset and one
@@ -547,31 +551,61 @@ consecutive numbers between two fabric resets, and a record whose B returns
 an error still uses its number. A core reset does not change the sequence. A
 record with number 0 follows either a fabric reset or a wrap.
 
+Bit 84 is 1 in the first record issued after a fabric reset and 0 in every
+other record. It is set by the fabric reset and cleared when a record is
+issued on AW, so a record whose B returns an error still clears it. A core
+reset does not change it. With the bit, the host can tell a record with
+number 0 that follows a fabric reset from one that follows a wrap.
+
 Records after a reset
 ---------------------
 
-After a fabric reset alone, one record is written if any pool has a nonzero
-threshold while the reset is applied in ``clk_core``. This recovery record
-carries number 0 and the current counts and flags, and it is written whether
-or not a pool is below. A record that was asked for or in the crossing when
-the reset came is merged into it. A record still on AW is withdrawn, and a
-record waiting for B is no longer outstanding. Exactly one record therefore
-follows the reset when no flag changes afterwards. Release 1.0 wrote this
-record only while a pool was below.
+After a fabric reset alone, one record is written if a threshold has been
+written since the last core reset, whatever the value written, 0 included.
+This recovery record carries number 0, bit 84 set and the current counts and
+flags, and it is written whether or not a pool is below. A record that was
+asked for or in the crossing when the reset came is merged into it. A record
+still on AW is withdrawn, and a record waiting for B is no longer outstanding.
+Exactly one record therefore follows the reset when no flag changes
+afterwards.
 
-If every threshold is 0 during the reset, no recovery record is written, and
-all flags are 0. A record asked for before such a reset (a flag that fell
-because its threshold was written to 0) is then either written once or lost,
-and the host can be left with a last record that still shows the old flag.
+The condition has changed twice. Release 1.0 wrote the recovery record only
+while a pool was below. Release 1.1 wrote it if any pool had a nonzero
+threshold while the reset was applied in ``clk_core``, so a record asked for
+before a reset with every threshold at 0, such as that of a flag that fell
+because its threshold was written to 0, was either written once or lost. The
+host could then be left with a last record that still showed the old flag.
+From Release 1.3 at stepping B1, the write of that 0 is enough for a
+recovery record.
 
 A core reset alone clears the counts, thresholds and flags and asks for no
 record, and no flag can change again until a threshold is written. A record
 asked for but not yet issued is lost. A record already on AW completes its
-handshakes, and its B is taken during the drain. The sequence number is kept,
-so the next record carries the number after the last one issued.
+handshakes, and its B is taken during the drain. The sequence number and bit
+84 are kept, so the next record carries the number after the last one issued.
+A fabric reset that follows before any threshold has been written asks for no
+record, as the flags are still all 0 from the core reset.
 
 Both resets together lose every record and ask for none, and the next record
-carries number 0.
+carries number 0 and bit 84 set.
+
+.. list-table:: Records after a reset, from stepping B1
+   :header-rows: 1
+
+   * - Case
+     - Records written
+   * - A pool's threshold is written to 0, its below flag falls, and a fabric
+       reset alone comes while that record is asked for, in the crossing, on
+       AW or waiting for B. Every threshold is 0.
+     - exactly one recovery record, with number 0, bit 84 set and the current
+       counts and flags
+   * - a core reset, then a fabric reset alone, with no threshold written in
+       between
+     - none
+   * - both resets together
+     - none
+   * - a wrap of the sequence from 255 to 0 with no reset
+     - the record with number 0 has bit 84 clear
 
 Events that meet
 ----------------
@@ -605,7 +639,8 @@ Events that meet
    * - a fabric reset with a record in the crossing, in the fill master's
        request, on AW or waiting for B
      - The record is not written as such. The recovery record, number 0, is
-       written once if any threshold is nonzero.
+       written once if a threshold has been written since the last core
+       reset.
    * - a core reset alone with a record in the crossing or in the fill
        master's request
      - the record is lost and no record follows
@@ -678,10 +713,13 @@ cycles of the other clock.
      - those not yet issued are lost, one on AW or waiting for B completes,
        none is asked for until a threshold is written
      - those in flight are lost or merged into one recovery record, which is
-       written if any threshold is nonzero
+       written if a threshold has been written since the last core reset
    * - status record sequence number
      - kept
      - 0 in the next record
+   * - status record bit 84
+     - kept
+     - 1 in the next record
    * - TAP, ``tdo``
      - not affected
      - not affected

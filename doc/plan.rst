@@ -1733,7 +1733,7 @@ A later change of the RTL needs a reason from a sign-off report, a review
 row or a failing test, and is recorded with it in the run records.
 
 ECO-1 changes the top after the freeze, and ``rtl/`` keeps the source of
-Release 1.0 (`ECO-1`_).
+Release 1.0 (`ECO-1`_). ECO-2 changes the top again, in metal only (`ECO-2`_).
 
 ECO-1
 =====
@@ -1982,3 +1982,63 @@ grades. The quarter-load run is paced in core cycles and rises with the clock,
 so its ratio stays near the 900 MHz grade's 35.03%. With the SRAMs' estimates
 and Liberty power, the whole block takes 226.4 mW at full load, 27.51 mW for
 a mean slice and 6.33 mW for the top's own logic.
+
+ECO-2
+=====
+
+Function
+--------
+
+ECO-2 makes Release 1.3 at stepping B1 from the B0 top. Like ECO-1, it changes
+only the low-water status records.
+
+* After a fabric reset alone, the recovery record is written if a threshold
+  has been written since the last core reset, whatever its value. Release 1.1
+  wrote it only if a threshold was nonzero during the reset.
+* Bit 84 of a record is 1 in the first record issued after a fabric reset and
+  0 in every other record. Bits [127:85] stay 0.
+
+A core reset alone and both resets together still ask for no record.
+Taconite-TPE interface, section Records after a reset, gives the exact rules.
+No port, mode or register of the TAP changes.
+
+The free-count aggregator gains the ``clk_core`` register
+``threshold_written``, set by a threshold write and cleared by the core reset.
+It replaces the OR of the thresholds in the record request that a reset of the
+crossing raises, and the per-pool ``threshold_set`` terms of ECO-1 are
+removed. The fill master gains the ``clk_fabric`` register
+``record_after_reset``, set by the fabric reset and cleared when a record is
+issued on AW, and the record carries it in bit 84. Both are plain registers on
+the ungated clock of their domain, with a synchronous set or clear from that
+domain's synchronized reset and no clock gate, so that each maps onto a spare
+flop. The change is the patch ``eco2/rtl.patch``, which applies to the RTL
+after ``eco/rtl.patch``, and the RTL so patched is the reference for B1.
+
+Method
+------
+
+ECO-2 is made in metal only on the routed B0 top, and the result is stepping
+B1. Every cell keeps its place and master, and the slice is unchanged.
+
+#. Each new register takes a spare flop of its own domain near the logic that
+   it joins, ``threshold_written`` a ``clk_core`` flop near the free-count
+   aggregator and ``record_after_reset`` a ``clk_fabric`` flop near the fill
+   master. The top's spare flops are already ungated leaves of the
+   ``clk_core`` and ``clk_fabric`` trees and already links of their domains'
+   scan chains, so neither the trees nor the chains change.
+#. A spare flop has no reset pin and no enable, and a metal change cannot add
+   a clock gate. The enable and the synchronous set or clear therefore become
+   a hold term in front of the flop's D input, an AO22 or an AOI21 of spare
+   cells that feeds the flop's output back while no term is active. The
+   flop's D input is taken off its tie cell.
+#. The other logic of the change is built from spare cells near the flops. A
+   select is an AO22 with an inverter, since the kit has no 2-input mux.
+#. Only the changed nets are routed, with every other net, the clock nets
+   included, held as special wiring, and the new wires are spliced into B0's
+   routing.
+#. Hold is fixed only with spare delay cells and buffers, since no cell can
+   be added.
+
+The bench of B1 adds the runs ``status_recovery_zero``,
+``status_no_threshold``, ``status_both_resets`` and ``status_wrap_bit84``, and
+its ``status_resets`` expects the records of stepping B1.
