@@ -5,6 +5,8 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/eco1.mk
 include flow/grade_1ghz.mk
+include flow/b0.mk
+include flow/eco2.mk
 include tools/verify.mk
 include tools/mutant_equiv.mk
 include model/model.mk
@@ -12,7 +14,9 @@ include model/model.mk
 -include tools/bist.mk
 -include tests/proofs.mk
 -include flow/grade_1ghz_bench.mk
+-include flow/b0_bench.mk
 -include flow/grade_1ghz_checks.mk tools/grade_1ghz_checks.mk
+-include flow/release13_checks.mk tools/release13_checks.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all test ci checks model-tests bench signoff signoff-slice signoff-top signoff-eco1 signoff-slice-1ghz signoff-top-1ghz \
