@@ -114,8 +114,9 @@ $(B1_DIR)/8_final.gds: $(B1_DIR)/8_final.def $(call grade_block_gds,tpe_top_b1) 
 # the sign-off configuration's figures of the change are the mapped patch's
 b1-frozen-check: $(B1_DIR)/7_patch.tcl
 	$(PYTHON) -c 'import sys, tomllib; \
-	  committed = tomllib.load(open("signoff/tpe_top_b1.toml", "rb"))["frozen"]; \
-	  generated = tomllib.load(open(sys.argv[1], "rb")); \
-	  differs = [key for key in generated if committed.get(key) != generated[key]]; \
-	  sys.exit("signoff/tpe_top_b1.toml: [frozen] " + ", ".join(differs) + " differ from " + sys.argv[1] if differs else 0)' \
+	  generated = tomllib.load(open(sys.argv[1], "rb"))["goal"]; \
+	  figures = {goal["figure"] for goal in generated}; \
+	  committed = [goal for goal in tomllib.load(open("signoff/tpe_top_b1.toml", "rb"))["goal"] if goal["figure"] in figures]; \
+	  sys.exit(0 if committed == generated else "signoff/tpe_top_b1.toml: the goals of the change differ from " + sys.argv[1])' \
 	  $(B1_DIR)/7_frozen.toml
+	@echo "goals of the change: as the mapped patch gives"
