@@ -164,3 +164,28 @@ $(foreach suffix,lef spef slow.lib fast.lib typical.lib,$(eval \
   $(BUILD_DIR)/tpe_slice_b0/9_views/tpe_slice$(if $(filter %.lib,$(suffix)),_,.)$(suffix): $(BUILD_DIR)/tpe_slice_b0/9_views.done ;))
 $(foreach suffix,lef slow.lib fast.lib typical.lib,$(eval \
   $(BUILD_DIR)/tpe_slice_b0/6_abstract/tpe_slice$(if $(filter %.lib,$(suffix)),_,.)$(suffix): $(BUILD_DIR)/tpe_slice_b0/6_abstract.done ;))
+
+# ECO-1's patch mapped onto B0's top spares by count and place, the check of the spare mix
+.PHONY: spare-dry-run
+spare-dry-run:
+	$(PYTHON) flow/spare_dry_run.py --patch $(ECO1_DIR)/7_patch.tcl --patched-def $(ECO1_DIR)/8_final.def \
+	  --spares $(BUILD_DIR)/tpe_top_b0/5_spare.json --reach 50
+
+# pictures of B0's levels with the spare clusters marked, and of B1 with its used spares and
+# changed nets
+SPARE_IMAGE_LABEL ?= $(shell git rev-parse --short HEAD)
+define spare_picture
+	mkdir -p $(BUILD_DIR)/images
+	DEF=$(1)/8_final.def IMAGE=$(BUILD_DIR)/images/$(2).png TECH_LEF=$(TECH_LEF) \
+	  CELL_LEFS='$(GRADE_CELL_LEFS) $(call grade_block_lefs,$(3))' IMAGE_RESOLUTION=$(4) \
+	  $(RUN_VIEWER) flow/spare_image.tcl > $(BUILD_DIR)/images/$(2).log 2>&1
+	$(PYTHON) flow/spare_overlay.py $(BUILD_DIR)/images/$(2).png --def $(1)/8_final.def \
+	  --spares $(5) --level $(2) --label "$(SPARE_IMAGE_LABEL)" \
+	  --out doc/images/$(2)_spares.png $(6)
+endef
+
+.PHONY: spare-images
+spare-images:
+	$(call spare_picture,$(BUILD_DIR)/tpe_top_b0,tpe_top_b0,tpe_top_b0,0.5,$(BUILD_DIR)/tpe_top_b0/5_spare.json)
+	$(call spare_picture,$(BUILD_DIR)/tpe_top_b1,tpe_top_b1,tpe_top_b1,0.5,$(BUILD_DIR)/tpe_top_b0/5_spare.json,--patch $(BUILD_DIR)/tpe_top_b1/7_patch.json)
+	$(call spare_picture,$(BUILD_DIR)/tpe_slice_b0,tpe_slice_b0,tpe_slice_b0,0.15,$(BUILD_DIR)/tpe_slice_b0/5_spare.json)
