@@ -19,7 +19,7 @@ include model/model.mk
 -include flow/release13_checks.mk tools/release13_checks.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all test ci checks model-tests bench signoff signoff-slice signoff-top signoff-eco1 signoff-slice-1ghz signoff-top-1ghz \
+.PHONY: all test ci checks model-tests bench signoff signoff-release12 signoff-slice-b0 signoff-top-b0 signoff-top-b1 signoff-slice signoff-top signoff-eco1 signoff-slice-1ghz signoff-top-1ghz \
   early clean own-checks cells-check \
   floorplan-check power-ratio tap-proof scoreboard-proof ir-maps own-checks-eco1 flat-timing-eco1 \
   flat-clock-tree-eco1 cells-check-eco1 floorplan-check-eco1 power-ratio-eco1
@@ -47,7 +47,18 @@ early: tpe_slice-place tpe_top-place
 # --record writes each level's figures to runs/signoff.csv
 SIGNOFF_THREADS ?= 8
 SIGNOFF_ARGS ?= --record
-signoff: signoff-slice signoff-top signoff-eco1 signoff-slice-1ghz signoff-top-1ghz own-checks own-checks-eco1 \
+# Release 1.3: B0's slice and top, and B1's top, with their own checks. B1 needs B0's slice run
+# alone, so that under -j2 the two top runs go side by side.
+signoff: signoff-slice-b0 signoff-top-b0 signoff-top-b1 own-checks-b0 own-checks-b1
+signoff-slice-b0: tpe_slice_b0-final tpe_slice_b0-views b0-sources | preflight
+	signoff run signoff/tpe_slice_b0.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
+signoff-top-b0: signoff-slice-b0 tpe_top_b0-final b0-sources
+	signoff run signoff/tpe_top_b0.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
+signoff-top-b1: signoff-slice-b0 b1-final b1-sources b1-frozen-check
+	signoff run signoff/tpe_top_b1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
+
+# Release 1.2's five configurations, as released
+signoff-release12: signoff-slice signoff-top signoff-eco1 signoff-slice-1ghz signoff-top-1ghz own-checks own-checks-eco1 \
   own-checks-1ghz
 signoff-slice: tpe_slice-final tpe_slice-views | preflight
 	signoff run signoff/tpe_slice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
@@ -69,11 +80,11 @@ own-checks: flat-timing flat-clock-tree cells-check floorplan-check scan-shift-t
 
 # Make takes order-only prerequisites after the others and goes past a failed one under -k, so the
 # first stage of each level and the checks that build nothing wait for the preflight as well.
-ifneq ($(filter signoff signoff-slice signoff-top signoff-eco1 own-checks,$(MAKECMDGOALS)),)
+ifneq ($(filter signoff-release12 signoff-slice signoff-top signoff-eco1 own-checks,$(MAKECMDGOALS)),)
 $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level)/1_synth.hash) reset-x-tpe_top tap-proof scoreboard-proof \
   bist-netlist: | preflight
 endif
-ifneq ($(filter signoff signoff-eco1 own-checks-eco1,$(MAKECMDGOALS)),)
+ifneq ($(filter signoff-release12 signoff-eco1 own-checks-eco1,$(MAKECMDGOALS)),)
 $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level)/1_synth.hash) $(ECO1_DIR)/0_rtl.hash bist-netlist-eco1: | preflight
 endif
 
@@ -143,9 +154,18 @@ ir-maps-eco1:
 	$(PYTHON) flow/ir_map.py $(ECO1_SIGNOFF_RUN)/ir --level tpe_top_eco1 --def $(ECO1_DIR)/8_final.def \
 	  --bin 2 --block-prefix u_slice --label "$(IR_LABEL)" --out doc/images
 
-ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+ifneq ($(filter signoff-release12,$(MAKECMDGOALS)),)
 ir-drop-eco1 ir-maps-eco1: | signoff-eco1
 ir-drop-1ghz: | signoff-top-1ghz
+endif
+
+# Release 1.3's own checks read the layouts and the sign-off runs where they stand, so they wait for
+# the runs, and every level's first stage waits for the preflight.
+ifneq ($(filter signoff signoff-slice-b0 signoff-top-b0 signoff-top-b1,$(MAKECMDGOALS)),)
+$(foreach level,$(LEVELS) $(GRADE_LEVELS) $(B0_LEVELS),$(BUILD_DIR)/$(level)/1_synth.hash) $(ECO1_DIR)/0_rtl.hash \
+  $(B1_DIR)/0_rtl.hash: | preflight
+own-checks-b0: | signoff-top-b0
+own-checks-b1: | signoff-top-b1 own-checks-b0
 endif
 
 # maps of the static drop at full load, from the whole sign-off runs' own drop data

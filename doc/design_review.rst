@@ -486,16 +486,18 @@ Spare cells and ECO-2 review (B0 and B1)
        spares.
      - run ``spare-dry-run-1`` (ECO-1's patch mapped onto B0's spares)
    * - S5
-     - The slice's spare flops sit behind the slice's entry clock gate, while
-       the top's are ungated leaves of ``clk_core`` and ``clk_fabric``. A
-       register made from a slice spare is clocked only while the entry gate
-       is open.
-     - minor
-     - No change. A register that a metal change adds in the slice is
-       clocked as the slice's other registers are. The registers of ECO-2
-       are in the top and use its ungated spares.
+     - 99.8% of the slice's registers sit behind its entry clock gate.
+       Ungated spare flops would add a clock net that runs while the slice is
+       idle, and a slice fix with a register behind the gate (such as
+       ``done_q <= install_q``) made from an ungated spare would sample a
+       different value from the RTL one edge after the gate closes, failing
+       equivalence.
+     - serious
+     - The slice's spare flops take the entry gate's output like every other
+       slice register. Only the top's spare flops are ungated leaves of
+       ``clk_core`` and ``clk_fabric``.
      - equivalence and the gated-flop share of B0's slice, and the spare
-       check
+       check, which reports each slice spare flop behind ``entry_gate``
    * - S6
      - A pool's threshold is written to 0, its flag falls, and a fabric reset
        alone comes while that record is in flight. With every threshold at 0,

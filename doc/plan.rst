@@ -1983,6 +1983,163 @@ so its ratio stays near the 900 MHz grade's 35.03%. With the SRAMs' estimates
 and Liberty power, the whole block takes 226.4 mW at full load, 27.51 mW for
 a mean slice and 6.33 mW for the top's own logic.
 
+Spare cells (B0)
+================
+
+B0 is the 1 GHz part of Release 1.2 laid out again at both levels with spare
+cells, so that a fix found after tape-out can be made in metal only, on wafers
+already through the base layers. Function, outline, floorplan, macro places,
+pins and pin order are those of the grade, and each B0 level's sign-off
+configuration holds its ports, pins, pin order and outline to the grade's
+routed DEF. Placement, clock tree and routing are new.
+
+Spare stage
+-----------
+
+The spares are placed by a stage of their own, after placement and before the
+clock tree (``flow/spare.tcl``, settings in ``flow/tpe_slice_b0/spare.tcl``
+and ``flow/tpe_top_b0/spare.tcl``).
+
+#. Every placed logic cell is given its domains. A register belongs to the
+   clock port that its CLK traces back to, and a combinational cell to every
+   domain whose registers or clock gate enables it feeds. Scan enable and
+   scan data pins are left out, so the scan enable tree joins no domain.
+#. Cluster centres are chosen from the cells' own places, so that each lies
+   in the rows, such that every logic cell has a centre within 22 um. Of a
+   greedy cover and a hexagonal lattice at several offsets, the one with
+   fewer centres is kept. At the top, the clusters within 22 um of a
+   ``clk_fabric`` cell, and up to 15 um beyond, also hold ``clk_fabric``
+   flops, for the repair buffers that later stages put on the fabric side's
+   nets.
+#. The cells of each cluster are created at its centre and legalized beside
+   it (at most 2.8 um away), and then fixed in place. Every input of a
+   combinational spare is tied to one of two tie-low cells of the cluster,
+   and its output is left open.
+#. Each spare flop has its data input on the cluster's tie-high cell, its scan
+   enable on its neighbour's, and is inserted in the chain of its domain
+   after the nearest register of that domain whose QN feeds a scan input
+   directly. A top spare flop is an ungated leaf on its domain's port net. A
+   slice spare flop takes the output of the entry clock gate, like every other
+   slice register, so that a slice fix with a register behind the gate keeps
+   the gate's timing and an idle slice's clock stays off.
+#. The combinational spares, the tie cells and their nets are dont_touch. The
+   flops are left free, because the clock tree builder stops on a dont_touch
+   register, and the spare check confirms that each kept its place, master,
+   tied input and chain position.
+
+A cluster holds these RVT cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Master
+     - Each cluster
+   * - Scan flop of ``clk_core``
+     - SDFHx1
+     - 2
+   * - Scan flop of ``clk_fabric`` (top, near the fabric side)
+     - SDFHx1
+     - 2
+   * - 2-input NAND
+     - NAND2x1
+     - 5
+   * - 2-input NOR
+     - NOR2x1
+     - 3
+   * - Inverter
+     - INVx2
+     - 3
+   * - AOI21 and OAI21
+     - AOI21x1, OAI21x1
+     - 2 each
+   * - AO22, for a select or a hold term
+     - AO22x1
+     - 2
+   * - AOI22
+     - AOI22x1
+     - 1
+   * - XOR2
+     - XOR2x1
+     - 1
+   * - Buffer
+     - BUFx2
+     - 2
+   * - Hold delay cell
+     - HB2xp67
+     - 2
+   * - Tie-high and tie-low
+     - TIEHIx1, TIELOx1
+     - 1 and 2
+
+That is 28 cells, or 30 with fabric flops. The count follows from the reach:
+the top's logic lies in a spine of 50 x 510 um and a channel of 170 x 7 um,
+and the slice's in 155 x 115 um less its memories, so that a reach of 25 um
+takes 39 clusters at the top and 20 in the slice. The plan's figures of about
+2% and 1% of the placed cells give way to the reach.
+
+.. list-table:: Spares as built (``make spare-check-b0``, commit ``1d7c1ba``)
+   :header-rows: 1
+
+   * - Figure
+     - Slice
+     - Top
+   * - Clusters (with fabric flops)
+     - 20
+     - 39 (34)
+   * - Spare cells, share of the final standard cells
+     - 560, 1.64%
+     - 1,160, 3.09%
+   * - Spare flops of ``clk_core`` and ``clk_fabric``
+     - 40 and 0
+     - 78 and 68
+   * - Largest distance from a logic cell to a spare flop of its domain
+     - 22.6 um
+     - 21.9 um (core), 22.6 um (fabric)
+   * - Largest distance to a spare of any kind
+     - 23.6 um
+     - 22.6 um
+
+Dry run
+-------
+
+Before the mix was fixed, ECO-1's patch was mapped onto B0's top spares by
+count and place (``make spare-dry-run``, run ``spare-dry-run-1``). Each added
+cell was rewritten in spare kinds, the new clock gate as a hold term for each
+of its 8 registers, and each took the nearest free spare of its kind within
+50 um. With three NAND2 a cluster, NAND2 ran out first (48 of 81 short), so
+the mix took two more. ECO-1 as a whole does not fit in metal, since it copied
+whole cones from a new synthesis (221 spare cells); ECO-2 fits in one cluster
+of each domain.
+
+A metal-only fix
+----------------
+
+A fix on B0 changes only wires and vias. A new register takes a spare flop of
+its domain, which is already on its clock tree and scan chain, so no clock
+sink and no chain changes. Its enable, set or clear becomes a hold term in
+front of the flop's D input, an AOI21 or OAI21 or an AO22 around the flop's QN.
+A select is an AO22 with an inverter. Hold is fixed only with the spare delay
+cells and buffers, since no cell can be added. The changed nets are routed
+with every other net held as special wiring, and their wires are spliced into
+the routed design, so that the clock wiring and M8 and M9 stay as they are.
+
+Timing at the host inputs
+-------------------------
+
+The grade top's smallest setup margin, +8.8 ps at sign-off, was on the host
+request paths into ``u_ingress.captured_data``, which carried four hold
+buffers of about 160 ps. The shift mode does not ask for them: both modes give
+the host inputs the same hold bound, 0 against the reference pin's early
+arrival, and the sign-off runs show the same hold slack in both to 1 fs (run
+``shift-hold-1``). The buffers came from the hold repair of the functional
+mode, which put them on wires that the adder paths from ``host_req_data`` to
+``captured_data[102:104]`` share with their setup paths. B0 repairs hold with
+a setup margin of 30 ps (``flow/b0_repair.tcl``), so that a hold buffer goes on
+the branch that needs it, and the top's threshold stage swaps to SLVT up to a
+setup margin of 25 ps, where the grade stopped at 5 ps. That stage swapped 8
+cells.
+
 ECO-2
 =====
 
