@@ -15,6 +15,10 @@ tpe_top_b0_VT_STAGE = flow/grade_vt.tcl
 tpe_slice_b0_IMAGE_RESOLUTION = 0.1
 tpe_top_b0_IMAGE_RESOLUTION = 0.3
 
+# B0's bench, the grade's with checks of its own (flow/b0_bench.mk)
+B0_DIR = $(BUILD_DIR)/b0
+B0_SRC = $(B0_DIR)/src
+
 .PHONY: b0 $(foreach level,$(B0_LEVELS),$(foreach stage,synth place spare cts route final views image route-image,$(level)-$(stage)))
 b0: tpe_slice_b0-views tpe_top_b0-final
 

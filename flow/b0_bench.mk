@@ -1,6 +1,4 @@
 # bench of B0: the grade's bench with checks that B0 adds
-B0_DIR = $(BUILD_DIR)/b0
-B0_SRC = $(B0_DIR)/src
 B0_TB_PATCH ?= b0/tb.patch
 B0_BENCH_THREADS ?= 4
 
