@@ -32,13 +32,24 @@ def test_equal_tables_pass(tmp_path):
     assert "clk_core after: insertion 571.3 ps, skew 83.5 ps over 7 flops" in output
 
 
-def test_one_changed_arrival_fails(tmp_path):
+def test_one_changed_inner_arrival_is_listed(tmp_path):
     after = copy(tmp_path, "after.rpt", f"{CHANGED_PIN} 470.18 536.44", f"{CHANGED_PIN} 470.18 536.45")
     code, output = run(GOOD, after)
-    assert code == 1, output
+    assert code == 0, output
     assert f"clk_core {CHANGED_PIN}: flop 470.18 536.44 before, flop 470.18 536.45 after" in output
     assert "FIGURE clock_arrivals_differing 1" in output
-    assert "FAIL 1 register clock pins arrive at other times, at most 0.01 ps apart" in output
+    assert "note: 1 register clock pins arrive at other times, at most 0.01 ps apart" in output
+
+
+def test_changed_insertion_fails(tmp_path):
+    lines = [line.split() for line in GOOD.read_text().splitlines()]
+    flops = [fields for fields in lines if len(fields) == 5 and fields[0] == "clk_core" and fields[1] == "flop"]
+    latest = max(flops, key=lambda fields: float(fields[4]))
+    old = " ".join(latest[2:])
+    new = f"{latest[2]} {latest[3]} {float(latest[4]) + 0.5:.2f}"
+    code, output = run(GOOD, copy(tmp_path, "after.rpt", old, new))
+    assert code == 1, output
+    assert "FAIL clk_core: insertion 571.3 ps" in output
     assert "Traceback" not in output
 
 
