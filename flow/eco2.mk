@@ -21,7 +21,7 @@ tpe_top_b1_IMAGE_RESOLUTION = 0.3
 b1-sources: $(B1_SRC)/rtl.done $(B1_SRC)/tb.done $(ECO2_RESET_X_TB)
 b1-synth: $(B1_DIR)/1_synth.v
 b1-patch: $(B1_DIR)/7_patch.tcl
-b1-final: $(B1_DIR)/8_final.gds $(B1_DIR)/8_final.odb
+b1-final: $(B1_DIR)/8_final.gds $(B1_DIR)/8_final.odb $(B1_DIR)/8_changed_shapes.rpt
 
 # patched copies: ECO-1's RTL, and B0's bench, with ECO-2 on top
 $(B1_DIR)/0_rtl.hash: $(ECO2_RTL_PATCH) $(ECO1_DIR)/0_rtl.hash FORCE
@@ -105,6 +105,12 @@ $(B1_DIR)/8_final.def: $(B1_DIR)/7_route.def $(B1_DIR)/7_patched.def flow/splice
 $(B1_DIR)/8_final.odb: $(B1_DIR)/8_final.def flow/eco2_final.tcl
 	$(B1_ENV) $(B1_CORNERS_ENV) $(RUN_LAYOUT) flow/eco2_final.tcl > $(B1_DIR)/8_final.log 2>&1
 $(B1_DIR)/8_final.v: $(B1_DIR)/8_final.odb ;
+
+# changed shapes per layer, from B0's wiring of the changed nets to B1's
+$(B1_DIR)/8_changed_shapes.rpt: $(B1_DIR)/8_final.def $(B1_BASE)/8_final.def flow/eco2_shapes.py
+	$(PYTHON) flow/eco2_shapes.py $(B1_BASE)/8_final.def $< --nets $(B1_DIR)/7_changed_nets.txt > $@.new
+	mv $@.new $@
+	cat $@
 
 $(B1_DIR)/8_final.gds: $(B1_DIR)/8_final.def $(call grade_block_gds,tpe_top_b1) flow/merge_gds.py
 	LEVEL=tpe_top DEF=$< GDS=$@ LAYER_MAP=$(PLATFORM_DIR)/KLayout/asap7.lyt TECH_LEF=$(TECH_LEF) \
