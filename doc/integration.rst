@@ -575,3 +575,43 @@ build of a clean checkout. The grade's folders read back the final reports'
 worst setup and hold slack in every mode to 0.01 ps: +8.89 and +14.78 ps at the
 top, +39.45 and +17.18 ps in the slice (the layout timer's figures; the
 sign-off command's are in the README).
+
+Spare cells and B1 (Release 1.3)
+================================
+
+Release 1.3 is the 1 GHz part at two steppings. B0 is a base-layer revision
+of the grade with spare cells at both levels (Taconite-TPE specification,
+section Spare cells (B0)) and no change of function, and B1 is B0 with ECO-2
+made in metal only (Taconite-TPE specification, section ECO-2). Both are
+drop-ins for the grade: the outline, floorplan, macro places, pins, their order
+and layers, the bump grid and the clock entries are the grade's, which the
+sign-off command's frozen check holds against the grade's routed layout at each
+B0 level, and B1's base layers, clock tree and M8 and M9 are B0's.
+
+``make handoff`` delivers B0's slice into ``build/handoff/tpe_slice_b0/``, B0's
+top into ``build/handoff/tpe_top_b0/`` and B1's top into
+``build/handoff/tpe_top_b1/``, under the design names ``tpe_slice`` and
+``tpe_top`` and with the files of `Delivered files`_. Both tops hold B0's
+slice. A chip of the B1 stepping takes B1's top with B0's slice; its netlist,
+timing views and scan chains differ from B0's only in the 18 nets of the
+change.
+
+What a metal-only fix keeps:
+
+* Every cell of B0, its master, its place and its orientation, the fill and
+  the taps, so the base layers of B0's masks serve every later stepping.
+* The supply grid on M8 and M9, and every clock net's wiring, so the clock
+  tree's insertion and skew stay as signed off. A rerouted net beside a clock
+  wire can move a register's clock arrival by a few picoseconds through its
+  coupling (B1 moved 6,955 of 56,283 by at most 4.5 ps, with the same insertion
+  and skew), and the flat timing check covers that.
+* The scan chains, in length and order. A spare flop that a fix uses stays in
+  its chain, so the chain's length and inversions, and with them the test
+  patterns' shift, do not change. The capture response of the changed logic
+  does, so the chip's scan patterns must be generated again for a new stepping.
+* The ports, pins and hand-off constraints of every mode.
+
+The spare cells are dont_touch in the delivered netlists except the spare
+flops, which sit on the scan chains with their data inputs tied. A chip-level
+tool must not remove them as unloaded logic. Their leakage and the clock power
+of the spare flops are part of the block's figures in the README.

@@ -14,12 +14,12 @@ B1_TOP = $(B1_DIR)
 
 own-checks-b0: flat-timing-b0 flat-clock-tree-b0 cells-check-b0 floorplan-check-b0 scan-shift-tpe_slice_b0 \
   scan-shift-tpe_top_b0 reset-x-tpe_top_b0 reset-x-tpe_top_b0-netlist reset-x-tpe_top_b0-final power-ratio-b0 \
-  bist-netlist-b0 ir-drop-b0 spare-check-b0 | preflight
+  spare-power-b0 bist-netlist-b0 ir-drop-b0 spare-check-b0 | preflight
 
 # B1 keeps B0's slice. Its used spares changed connections by design, so its top has no spare check.
 own-checks-b1: flat-timing-b1 flat-clock-tree-b1 clock-equal-b1 clock-wiring-b1 cells-check-b1 floorplan-check-b1 \
   scan-shift-tpe_top_b1 reset-x-tpe_top_b1 reset-x-tpe_top_b1-netlist reset-x-tpe_top_b1-final power-ratio-b1 \
-  bist-netlist-b1 ir-drop-b1 | preflight
+  spare-power-b1 bist-netlist-b1 ir-drop-b1 | preflight
 
 # flat timing of a top with its slice
 # Each top has a flat folder of its own. The layouts are copied into it as for the grade, so that
@@ -116,6 +116,17 @@ power-ratio-b0: $(call flat_inputs,$(FLAT_B0_DIR)) b0-sources
 
 power-ratio-b1: $(call flat_inputs,$(FLAT_B1_DIR)) b1-sources
 	$(call release13_power_ratio,$(FLAT_B1_DIR),constraints/tpe_top_b1.sdc,$(B1_SRC)/rtl,$(B1_SRC)/tb,$(B1_CHECKS_DIR)/power)
+
+# the spare cells' share of each top's power, from the power runs' activity
+release13_spare_power = $(PYTHON) tests/spare_power.py --top $(1)/tpe_top.v --slice $(1)/tpe_slice.v \
+  --top-spef $(1)/tpe_top.spef --slice-spef $(1)/tpe_slice.spef --sdc $(2) --activity $(3) \
+  --analysis '$(RUN_POWER_ANALYSIS)' --out $(3)/spares --threads $(POWER_THREADS)
+
+.PHONY: spare-power-b0 spare-power-b1
+spare-power-b0: power-ratio-b0
+	$(call release13_spare_power,$(FLAT_B0_DIR),constraints/tpe_top_b0.sdc,$(B0_CHECKS_DIR)/power)
+spare-power-b1: power-ratio-b1
+	$(call release13_spare_power,$(FLAT_B1_DIR),constraints/tpe_top_b1.sdc,$(B1_CHECKS_DIR)/power)
 
 # static drop of a top and a slice together at 1.25 times full load, from their whole sign-off runs
 B0_TOP_SIGNOFF_RUN ?= $(BUILD_DIR)/signoff/tpe_top_b0
