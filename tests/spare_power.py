@@ -7,7 +7,7 @@ import re
 import sys
 from pathlib import Path
 
-from check_power_ratio import (DUT_SCOPE, RUNS, STANDARD_GROUPS, liberty_files, netlist_masters, read_report,
+from check_power_ratio import (DUT_SCOPE, RUNS, liberty_files, netlist_masters, read_report,
                                run_together)
 from design_data import REPOSITORY, CheckError, STANDARD_CELL
 
@@ -60,8 +60,7 @@ def main():
         path = jobs[run][1]
         if codes[run] != 0:
             raise CheckError(f"the analysis of {run} failed, see {path}")
-        groups = read_report(path)
-        standard = sum(groups[group][3] for group in STANDARD_GROUPS)
+        standard = read_report(path)["standard"]
         text = path.read_text()
         leakage = sum(figure(text, f"{part}_leakage_w", path) for part in ("spare_flops", "spare_gates"))
         flop_dynamic = figure(text, "spare_flops_internal_w", path) + figure(text, "spare_flops_switching_w", path)
