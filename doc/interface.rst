@@ -480,6 +480,17 @@ design review, row D3). The fill master
 never has a read outstanding to an address that has a write outstanding, and
 never two writes to one address.
 
+The entry in an ID of a map read or map write is the number of the scoreboard
+entry that sent it, and the slice finds that entry again by this number when
+the answer returns. Beyond naming an entry of that slice, and the rule above
+that no ID is used twice among the outstanding reads or among the outstanding
+writes, the entry is free. Which free entry a new extent takes, and for how many
+cycles an entry stays in use after its last answer, are not part of this
+interface, so the same requests can leave on the fill port with other entry
+numbers. The same holds for the entry fields of ``fetch_data`` and
+``mapwr_data`` at a slice's ports. The fabric returns the ID unchanged and
+depends on it for nothing else.
+
 A read that returns an error answers the requests waiting on it with ERROR and
 installs nothing. A map write that returns an error is sent again with the
 entry's current state, until a write to that address returns OKAY. The entry
