@@ -19,8 +19,8 @@ outstanding together, "because no fetch is made while an entry for the extent
 is live", and section Request outcomes that every request executes against
 the running state. At 1.111 ns the bench's check of a read issued while a
 write to its address is outstanding catches the mutant in ``scoreboard_full``
-(12,198.0 ns in Verilator). At 1.000 ns the second fetches of that run meet only the first fetch, never a
-map write.
+(12,198.0 ns in Verilator). At 1.000 ns the second fetches of that run meet
+only the first fetch, never a map write.
 
 The new check
 -------------
@@ -33,9 +33,10 @@ to it by entry number (section Slice handshakes, Fill answers), so no second
 fetch of that address may leave meanwhile. It runs in the fabric model's own
 process, beside the check against outstanding writes. A first version with a
 process of its own in the bench's top moved the simulator's random streams of
-the processes declared after it and changed the fetch and map-write counts of
-six runs. In the fabric's process every figure and count of the twelve runs
-equals that of the released grade bench, in the simulator and in Verilator.
+the processes declared after it and changed the counts of requests, fetches
+and map writes in six runs. In the fabric's process every figure and count of
+the twelve runs equals that of the released grade bench, in the simulator and
+in Verilator.
 
 Runs
 ----
@@ -109,16 +110,38 @@ reads, nor twice among the outstanding writes". Section Fill port gives
 gives ``fetch_data`` as ``{entry[4:0], volume[7:0], vext[31:0]}`` and
 ``fill_rsp_entry`` as the "scoreboard entry of the answer", and section Slice
 handshakes, Fill answers, says that each answer comes back "by entry
-number". None says which entry a
-new extent takes or when an entry is free again. The bench already checks the
-slice number in each ID, that it names an entry of the scoreboard, and that
-no ID is used twice. A paragraph in section Fill transactions now states that
-the entry is free beyond these rules. Slice 18 stays listed.
+number". None says which entry a new extent takes or when an entry is free
+again. The bench already checks the slice number in each ID, that it names an
+entry of the scoreboard, and that no ID is used twice. A paragraph in section
+Fill transactions now states that the entry is free beyond these rules. Slice
+18 stays listed.
 
 Top 7
 -----
 
-TOP7
+Top 7, ``fetch_want[1]`` inverted in the busy term of slice 5's fill block,
+was not proved. When entry 1 wants no fetch the inverted bit holds that term
+at 1, and when it wants one the scoreboard's busy term holds ``|fetch_want`` at
+1, so slice 5's entry gate is open in every cycle. The mutant is therefore the
+slice with its entry gate always open, and the question is whether the gate
+hides anything at the ports.
+
+The attempt was an equivalence in Yosys (``equiv_make``, ``equiv_simple``,
+``equiv_induct``) of the slice against a copy with the mutant, after the
+clock gates had been turned into enables. Both ran in functional mode, with
+``wake`` raised in every cycle that carries a request, a fill answer or an
+abort (Taconite-TPE interface, section Slice handshakes, Wake). Each SRAM was
+cut to a register of its last access and a parity of its accesses, with its
+read data a free input shared by the two copies, so that equal access streams
+stand for equal contents. Of 15,076 compare points ``equiv_simple`` proved
+9,487 in 18 min. The induction over the other 5,589 did not end in the 12 min
+left of a 30 min limit, nor in 40 min without the simple pass. With the SRAMs
+kept whole the job had 156,453 points and was stopped during the simple pass.
+No counterexample came up. An induction also has to show that the input
+registers loaded on every gated edge without an enable (``fill_rsp_entry_q``,
+``rsp_ready_q`` and the like), which differ in the mutant while the gate is
+closed, are read only after an edge that loads them in both copies. Top 7
+stays argued and listed, and no case was added to the mutant proofs.
 
 Not checked
 -----------
