@@ -2124,6 +2124,57 @@ cells and buffers, since no cell can be added. The changed nets are routed
 with every other net held as special wiring, and their wires are spliced into
 the routed design, so that the clock wiring and M8 and M9 stay as they are.
 
+Measured power of B0 and B1
+---------------------------
+
+The power check runs B0's and B1's tops with B0's slice on their final
+netlists at 1.000 ns, as for the grade (`Measured power of the grade`_), and
+takes the ratios against each top's own full load. The spares' share is read
+in the same analysis from the same activity (``make spare-power-b0`` and
+``make spare-power-b1``). The figures are from run ``make-signoff-4``.
+
+.. list-table:: Standard-cell power of the whole block, B0 and B1
+   :header-rows: 1
+
+   * - Load
+     - B0 (mW)
+     - B0, of full load
+     - B1 (mW)
+     - B1, of full load
+     - Spare leakage (uW)
+     - Spare flops' clock (uW)
+     - Spares' share
+   * - idle
+     - 3.678
+     - 5.24%
+     - 3.680
+     - 5.25%
+     - 0.56
+     - 150.1
+     - 4.1%
+   * - quarter
+     - 24.659
+     - 35.15%
+     - 24.661
+     - 35.15%
+     - 0.55
+     - 278.8
+     - 1.1%
+   * - full
+     - 70.155
+     - 100%
+     - 70.157
+     - 100%
+     - 0.55
+     - 554.0
+     - 0.8%
+
+The spares leak little at the typical corner (0.6 uW, RVT). Their cost is the
+clock of the spare flops: the top's 146 ungated spare flops run in every mode,
+which is most of the 0.45 mW that idle power gained over the grade's 3.227 mW,
+and the slice's 40 spare flops run while their slice's entry gate is open.
+ECO-2 changes B1's power by 2 uW at each load.
+
 Timing at the host inputs
 -------------------------
 

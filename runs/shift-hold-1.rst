@@ -143,3 +143,31 @@ the BIST mode were not timed. Two questions stay open. Why did the functional pa
 stage leave ``host_req_data[40]`` to ``captured_data[102]`` for the last pass to pad? And would
 the timer credit the shared tree on a port path if that path counted from a clock pin rather
 than a reference pin?
+
+B0's fix
+--------
+
+The cause is in the layout's hold repair, so B0 fixes it there. Every hold repair of B0's clock
+tree, routing and ECO stages keeps a setup margin of 30 ps (``flow/b0_repair.tcl``), so that a hold
+buffer goes on the branch that needs it and not on a stem that a setup path shares. That alone
+was not enough at the top. The adder paths into ``captured_data[102:104]`` still met hold only
+with delay on the wires that their setup paths share, and they lost about 60 ps from the routed
+estimate to the extracted wires (+23.2 ps estimated, -40.1 ps extracted at the ECO stage). The
+top's threshold stage therefore swaps to SLVT up to a setup margin of 25 ps, where the grade
+stopped at 5 ps, and it swapped 8 cells. B0's constraints stay byte copies of the grade's.
+
+.. list-table:: Worst setup slack at SS (ps), the layout timer's and the sign-off command's
+   :header-rows: 1
+
+   * - Level
+     - Grade
+     - B0, first layout (no margin in hold repair)
+     - B0 as built
+   * - top, layout timer
+     - +8.9
+     - +11.7
+     - +25.3
+   * - slice, layout timer
+     - +39.5
+     - +19.2
+     - +45.5
