@@ -159,13 +159,20 @@ ir-drop-eco1 ir-maps-eco1: | signoff-eco1
 ir-drop-1ghz: | signoff-top-1ghz
 endif
 
-# Release 1.3's own checks read the layouts and the sign-off runs where they stand, so they wait for
-# the runs, and every level's first stage waits for the preflight.
+# Release 1.3's own checks read the layouts and the sign-off runs where they stand, so each of them,
+# and each copy of a layout file, waits for its top's run, also under -j. Every level's first stage
+# waits for the preflight.
 ifneq ($(filter signoff signoff-slice-b0 signoff-top-b0 signoff-top-b1,$(MAKECMDGOALS)),)
 $(foreach level,$(LEVELS) $(GRADE_LEVELS) $(B0_LEVELS),$(BUILD_DIR)/$(level)/1_synth.hash) $(ECO1_DIR)/0_rtl.hash \
   $(B1_DIR)/0_rtl.hash: | preflight
-own-checks-b0: | signoff-top-b0
-own-checks-b1: | signoff-top-b1 own-checks-b0
+release13_b0_checks = $(addprefix $(FLAT_B0_DIR)/,tpe_top.v tpe_top.odb tpe_slice.v tpe_slice.spef) cells-check-b0 \
+  floorplan-check-b0 scan-shift-tpe_slice_b0 scan-shift-tpe_top_b0 reset-x-tpe_top_b0 reset-x-tpe_top_b0-netlist \
+  reset-x-tpe_top_b0-final power-ratio-b0 spare-power-b0 bist-netlist-b0 ir-drop-b0 spare-check-b0 own-checks-b0
+release13_b1_checks = $(addprefix $(FLAT_B1_DIR)/,tpe_top.v tpe_top.odb tpe_slice.v tpe_slice.spef) clock-wiring-b1 \
+  cells-check-b1 floorplan-check-b1 scan-shift-tpe_top_b1 reset-x-tpe_top_b1 reset-x-tpe_top_b1-netlist \
+  reset-x-tpe_top_b1-final power-ratio-b1 spare-power-b1 bist-netlist-b1 ir-drop-b1 own-checks-b1
+$(release13_b0_checks): | signoff-top-b0
+$(release13_b1_checks): | signoff-top-b1
 endif
 
 # maps of the static drop at full load, from the whole sign-off runs' own drop data

@@ -60,7 +60,7 @@ endef
 $(eval $(call release13_flat_rules,b0,$(FLAT_B0_DIR),$(B0_TOP),$(B0_SLICE),constraints/tpe_top_b0.sdc))
 $(eval $(call release13_flat_rules,b1,$(FLAT_B1_DIR),$(B1_TOP),$(B0_SLICE),constraints/tpe_top_b1.sdc))
 
-# B1 moved no clock wire, so every register's flat arrival is B0's to the last digit
+# B1 moved no clock wire, so each clock's flat insertion and skew are B0's
 clock-equal-b1: $(FLAT_B0_DIR)/slow/clock_arrivals.rpt $(FLAT_B1_DIR)/slow/clock_arrivals.rpt
 	$(PYTHON) tests/check_clock_equal.py $^
 
