@@ -2078,7 +2078,7 @@ and the slice's in 155 x 115 um less its memories, so that a reach of 25 um
 takes 39 clusters at the top and 20 in the slice. The plan's figures of about
 2% and 1% of the placed cells give way to the reach.
 
-.. list-table:: Spares as built (``make spare-check-b0``, commit ``1d7c1ba``)
+.. list-table:: Spares as built (``make spare-check-b0``, run ``make-signoff-4``)
    :header-rows: 1
 
    * - Figure
@@ -2095,7 +2095,7 @@ takes 39 clusters at the top and 20 in the slice. The plan's figures of about
      - 78 and 68
    * - Largest distance from a logic cell to a spare flop of its domain
      - 22.6 um
-     - 21.9 um (core), 22.6 um (fabric)
+     - 22.1 um (core), 21.4 um (fabric)
    * - Largest distance to a spare of any kind
      - 23.6 um
      - 22.6 um
