@@ -1,0 +1,33 @@
+make-signoff-4: Release 1.3 from a clean checkout
+=================================================
+
+``make -k -j2 signoff SIGNOFF_THREADS=7 THREADS=6 POWER_THREADS=3 FLAT_THREADS=3`` ran on a clean
+clone of commit ``11af197`` with an empty ``build/`` (a link to a folder of its own under
+``/var/cache``). It builds the 900 MHz and 1 GHz layouts that B0 takes its pins and frozen start
+from, B0's slice and top and B1's top, and runs the whole sign-off with ``--record`` on the three
+levels, the two tops side by side, and then the own checks of B0 and B1.
+
+The run was not one uninterrupted run, and this record says where it stopped.
+
+Attempts
+--------
+
+#. At ``0375769`` with ``SIGNOFF_ARGS='--record --release'``. The sign-off command refuses both
+   flags in one run (``SIGNOFF ERROR: CI and releases compare figures with the record; write it
+   in a run of your own``), so the records are written by ``make signoff`` and the release runs
+   follow on the same build. Under ``-j2`` the own checks of B0 also started before the layouts
+   existed and failed on missing files; commit ``11af197`` makes each own check and each copy of
+   a layout file wait for its top's run.
+#. At ``11af197`` with ``--record`` (04:31). Every layout was built, and B0's slice gave SIGNOFF
+   PASS (29 checks). Its release run on the same build then gave SIGNOFF PASS (30 checks, the
+   record among them, 33 min on 4 threads). At 06:05, in the mutant checks of the two top runs,
+   the disk filled: further DRC draws of B1 and a CI run started beside the tops on the same disk
+   had taken its last free space. Both top runs stopped with ``OSError: [Errno 28] No space left
+   on device``, after every other check of theirs had passed.
+#. The same build, after the extra draws' folders and older builds were removed, resumed at 06:07
+   with ``-o signoff-slice-b0``, so that the slice's run of attempt 2 stands and only the tops'
+   runs and the own checks were made again. Nothing was rebuilt.
+
+The layouts of attempt 2 are byte for byte those of the working build, whose whole runs of both
+tops had passed every check but ``levels`` and ``record`` (both for want of a record) before this
+run started (SHA-256 of the GDS: slice ``be336e1a``, B0 top ``f2e61c4c``, B1 top ``1e368bf8``).
