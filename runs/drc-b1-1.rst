@@ -24,8 +24,8 @@ GDS has the same bytes as that of ``make-signoff-4``.
    * - seed 1
      - 408 (405)
      - 3 more
-     - 22 of 23
-     - see below
+     - 22 of 23 cut, 19 of 23 checked
+     - stopped twice, see below
    * - seed 2
      - 408 (403)
      - none more
@@ -38,4 +38,10 @@ GDS has the same bytes as that of ``make-signoff-4``.
      - stopped when the disk filled
 
 The window ``x 210 to 220 um, y 370 to 380 um`` is in no draw yet. Seed 1's first run stopped when
-the disk filled, after 90 of its 408 windows, and it was started again.
+the disk filled, after 90 of its 408 windows. Its second run was stopped after 17 windows, so that
+the release's top runs had the cores, and none of the 17 holds a changed net. So the deck has
+checked 19 of the 23 windows of B1's changed nets, all in the whole run's default draw, without a
+marker beyond the stock rules. The windows ``x 190 to 210 um, y 400 to 410 um`` and ``x 210 to
+220 um, y 380 to 390 um`` lie in seed 1's draw but were not checked, and ``x 210 to 220 um, y 370
+to 380 um`` lies in no draw of seeds 1 and 2. This item stays open: a full run of seed 1 and
+further seeds until that window is drawn, each about 40 minutes on 2 threads on a quiet machine.
