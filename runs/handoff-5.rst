@@ -2,7 +2,7 @@ handoff-5: the hand-off of Release 1.3's levels
 ===============================================
 
 ``make -k handoff-check THREADS=2`` ran on the working build at commit ``3da57c2`` and later
-(the hand-off rules of ``8f5bd5c``), whose B0 and B1 GDS have the same bytes as those of
+(the hand-off rules of ``dc76bcc``), whose B0 and B1 GDS have the same bytes as those of
 ``make-signoff-4``: ``tpe_slice_b0`` ``be336e1a``, ``tpe_top_b0`` ``f2e61c4c``, ``tpe_top_b1``
 ``1e368bf8`` (SHA-256, first eight digits). It delivered and read back all eight levels in
 29 min 18 s, beside the sign-off runs; the five levels of Release 1.2 were read back again and
