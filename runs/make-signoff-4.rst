@@ -26,7 +26,11 @@ Attempts
    on device``, after every other check of theirs had passed.
 #. The same build, after the extra draws' folders and older builds were removed, resumed at 06:07
    with ``-o signoff-slice-b0``, so that the slice's run of attempt 2 stands and only the tops'
-   runs and the own checks were made again. Nothing was rebuilt.
+   runs and the own checks were made again. Nothing was rebuilt. At 06:12 the machine ran out of
+   memory (48 GB in use: the two top runs, a trial of CI's new early steps, a further DRC draw
+   and the hand-off check beside them), and the kernel stopped B0's top run in its frozen
+   check. B1's top run went on alone. B0's top run was started again by hand on the same build
+   at 07:05 (``signoff run signoff/tpe_top_b0.toml -j 8 --record``).
 
 The layouts of attempt 2 are byte for byte those of the working build, whose whole runs of both
 tops had passed every check but ``levels`` and ``record`` (both for want of a record) before this

@@ -33,6 +33,23 @@ tpe_slice_1ghz,setup_slack_ns,0.046244
 tpe_slice_1ghz,synth_cells,28976
 tpe_slice_1ghz,timed_endpoints,43384
 tpe_slice_1ghz,wire_length_um,238647
+tpe_slice_b0,bench_accepted_per_kcycle,1000
+tpe_slice_b0,bench_hit_latency_cycles,10
+tpe_slice_b0,bench_window_end_ns,4070
+tpe_slice_b0,bench_window_start_ns,1070
+tpe_slice_b0,bench_workload_accepted_per_kcycle,598
+tpe_slice_b0,cell_area_um2,5012.72
+tpe_slice_b0,core_area_um2,19968.8
+tpe_slice_b0,die_area_um2,20748.9
+tpe_slice_b0,excepted_endpoints,0
+tpe_slice_b0,exceptions,2
+tpe_slice_b0,hold_slack_ns,0.016569
+tpe_slice_b0,period_ns,1
+tpe_slice_b0,power_mw,27.7099
+tpe_slice_b0,setup_slack_ns,0.045177
+tpe_slice_b0,synth_cells,28976
+tpe_slice_b0,timed_endpoints,43544
+tpe_slice_b0,wire_length_um,237587
 tpe_top,bench_accepted_per_kcycle,1000
 tpe_top,bench_hit_latency_cycles,10
 tpe_top,bench_window_end_ns,4442
@@ -69,6 +86,24 @@ tpe_top_1ghz,setup_slack_ns,0.008753
 tpe_top_1ghz,synth_cells,19466
 tpe_top_1ghz,timed_endpoints,71373
 tpe_top_1ghz,wire_length_um,532614
+tpe_top_b1,bench_accepted_per_kcycle,1000
+tpe_top_b1,bench_hit_latency_cycles,10
+tpe_top_b1,bench_window_end_ns,4070
+tpe_top_b1,bench_window_start_ns,1070
+tpe_top_b1,bench_workload_accepted_per_kcycle,598
+tpe_top_b1,cell_area_um2,6232.47
+tpe_top_b1,core_area_um2,199956
+tpe_top_b1,die_area_um2,199956
+tpe_top_b1,excepted_endpoints,6744
+tpe_top_b1,exceptions,13
+tpe_top_b1,hold_slack_ns,0.014272
+tpe_top_b1,max_delays_ns,15
+tpe_top_b1,period_ns,1
+tpe_top_b1,power_mw,228.142
+tpe_top_b1,setup_slack_ns,0.030369
+tpe_top_b1,synth_cells,19496
+tpe_top_b1,timed_endpoints,71963
+tpe_top_b1,wire_length_um,561069
 tpe_top_eco1,bench_accepted_per_kcycle,1000
 tpe_top_eco1,bench_hit_latency_cycles,10
 tpe_top_eco1,bench_window_end_ns,4442
