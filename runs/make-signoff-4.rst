@@ -35,3 +35,56 @@ Attempts
 The layouts of attempt 2 are byte for byte those of the working build, whose whole runs of both
 tops had passed every check but ``levels`` and ``record`` (both for want of a record) before this
 run started (SHA-256 of the GDS: slice ``be336e1a``, B0 top ``f2e61c4c``, B1 top ``1e368bf8``).
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Verdict
+     - Setup, hold (ps)
+     - Drop at full load
+     - Mutants
+   * - ``tpe_slice_b0``
+     - ``--record``, attempt 2
+     - SIGNOFF PASS, 29 checks (record written)
+     - +45.2, +16.6
+     - 0.34%
+     - 27 of 30, control 19 of 20
+   * - ``tpe_slice_b0``
+     - ``--release``, same build
+     - SIGNOFF PASS, 30 checks
+     - as above
+     - as above
+     - as above
+   * - ``tpe_top_b1``
+     - ``--record``, attempt 3
+     - SIGNOFF PASS, 30 checks (record written; frozen 8 of 8, goals 9 of 9)
+     - +30.4, +14.3
+     - 1.22%
+     - 27 of 30, control 20 of 20
+   * - ``tpe_top_b0``
+     - ``--record``, by hand after attempt 3
+     - not finished when this release was written down
+     - (working build: +31.4, +14.3)
+     - (working build: 1.22%)
+     - (working build: 27 of 30)
+
+B1's own checks on this build (``make own-checks-b1``): clock wiring against B0 951 clock nets and
+948 clock cells equal, 18 signal nets changed; flat timing +27.5 ps setup at SS and +14.5 ps hold
+at FF; flat insertion 593.4 ps and skew 59.3 ps; SLVT 8 cells, gated flops 92.21% at the top and
+98.51% over both levels; scan shift of 36 chains with no failure; the three four-state reset runs
+with no unknown output and no unknown record bit; netlist BIST 72 of 72, the planted fault found
+alone; drop of B1's top and B0's slice together at 1.25 times full load VDD 1.943% and VSS 1.417%
+(limit 3%). ``clock-equal-b1`` compares B1's flat arrivals with B0's, which this build has not
+made since B0's top run was stopped; on the working build it found the same insertion and skew.
+B0's own checks ran on the working build (same GDS): spare check, flat timing +27.7 and +14.5 ps,
+flat insertion 593.4 ps and skew 59.3 ps, cells, floorplan, scan shift of 4 and 36 chains, the
+three reset runs, BIST, power ratios (idle 5.24%, quarter 35.15% of 70.16 mW) and the spares'
+share of power. B0's drop at 1.25 times full load waits for its top's record run.
+
+The largest process held 14.5 GB; the machine peaked at 48 GB at 06:12, with the runs beside this
+one, which is what stopped B0's top run.
