@@ -2078,7 +2078,7 @@ and the slice's in 155 x 115 um less its memories, so that a reach of 25 um
 takes 39 clusters at the top and 20 in the slice. The plan's figures of about
 2% and 1% of the placed cells give way to the reach.
 
-.. list-table:: Spares as built (``make spare-check-b0``, run ``make-signoff-4``)
+.. list-table:: Spares as built (``make spare-check-b0`` on the layouts of ``make-signoff-4``)
    :header-rows: 1
 
    * - Figure
@@ -2131,7 +2131,9 @@ The power check runs B0's and B1's tops with B0's slice on their final
 netlists at 1.000 ns, as for the grade (`Measured power of the grade`_), and
 takes the ratios against each top's own full load. The spares' share is read
 in the same analysis from the same activity (``make spare-power-b0`` and
-``make spare-power-b1``). The figures are from run ``make-signoff-4``.
+``make spare-power-b1``). B1's figures are from run ``make-signoff-4`` and
+B0's from the same checks on the working build, whose layouts have the same
+bytes.
 
 .. list-table:: Standard-cell power of the whole block, B0 and B1
    :header-rows: 1

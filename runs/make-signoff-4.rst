@@ -86,5 +86,12 @@ flat insertion 593.4 ps and skew 59.3 ps, cells, floorplan, scan shift of 4 and 
 three reset runs, BIST, power ratios (idle 5.24%, quarter 35.15% of 70.16 mW) and the spares'
 share of power. B0's drop at 1.25 times full load waits for its top's record run.
 
-The largest process held 14.5 GB; the machine peaked at 48 GB at 06:12, with the runs beside this
-one, which is what stopped B0's top run.
+B1's power ratios on this build: idle 5.25% and quarter load 35.15% of 70.16 mW, the spares
+4.1%, 1.1% and 0.8% of the standard-cell power at idle, quarter and full load, as on the working
+build.
+
+Attempt 3 took 77 min 50 s and ended with only ``signoff-top-b0`` failed (killed) and the targets
+behind it not made: B0's own checks on this build and ``clock-equal-b1``. Attempt 2 took 1 h 34 min
+to the full disk. The largest process held 15.6 GB; the machine peaked at 48 GB at 06:12, with the
+runs beside this one, which is what stopped B0's top run. Two whole runs of a top side by side,
+with the own checks of the other, stayed under 30 GB.
