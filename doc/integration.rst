@@ -426,9 +426,11 @@ The chip may reset either domain alone.
 The AXI slave behind the fill port must be reset with ``rst_fabric_n``. A
 fabric reset abandons all outstanding transactions and sends the map writes
 again, so a write that survived the reset in the fabric could otherwise land
-after its newer copy. Apart from that reset, the fabric must answer every
-transaction exactly once and answer each map write with OKAY eventually, as
-Taconite-TPE interface, section Fill transactions, requires. A core reset
+after its newer copy. The fill port's valids can stay 1 for up to four
+``clk_fabric`` cycles after ``rst_fabric_n`` falls, so the slave must take no
+transfer while it is in reset. Apart from that reset, the fabric must answer
+every transaction exactly once and answer each map write with OKAY eventually,
+as Taconite-TPE interface, section Fill transactions, requires. A core reset
 alone waits for the fabric to answer all outstanding transactions before the
 host port reopens, so a fabric that cannot answer must be reset too.
 
@@ -514,8 +516,10 @@ gives the rules.
      - 0
      - 0
    * - after a fabric reset alone
-     - one record while a pool is below its threshold
-     - one record, number 0, while any threshold is nonzero
+     - one record if a pool was below at a ``clk_core`` edge while the reset
+       was applied in ``clk_core``
+     - one record, number 0, if any threshold was nonzero while the reset was
+       applied in ``clk_core``
 
 The sequence number is 0 in the first record after a fabric reset and one more
 in each later record, wrapping from 255 to 0, and a core reset keeps it.

@@ -330,6 +330,10 @@ increments that pool's free count and an allocation decrements it. The
 release of a bit that is already free changes nothing and pulses nothing
 (Taconite-TPE design review, row M3), so a free count never exceeds 131,072.
 
+Only a request accepted before the fifth ``clk_core`` edge after
+``rst_fabric_n`` falls, or after the R beat with the error is taken, can be
+answered ERROR for a lost or failed fetch.
+
 Configuration
 =============
 
@@ -359,7 +363,7 @@ of earlier requests.
      - use the old entry
      - use the new entry
    * - 2, low-water
-     - at the top when decoded
+     - at the top, at the edge after decode
      - not affected
      - not affected
    * - 3, fill region
@@ -373,13 +377,17 @@ not freed. The ranges of the pools in use (Taconite-TPE specification, section
 Mapping and hash) must not overlap. Where they do, two slices can give out the
 same extent, and a release goes to the lowest-numbered pool whose range holds
 the extent. After a core reset all bases are 0, so each pool in use must first
-be given its own base. A new threshold takes effect at once, and a change of
+be given its own base. A new threshold takes effect at the ``clk_core`` edge
+after the packet's decode, which is edge 3 of Taconite-TPE specification,
+section Hit pipeline, when nothing ahead of the packet stalls it. A change of
 the pool's below flag that it causes leads to a status record as in
 `Low-water status`_.
+
 The system sets the fill region while no read, write or unmap is outstanding,
-for example after a core reset and before the first request. After a core reset
-all configuration is at its reset value (Taconite-TPE specification, section
-Resets).
+for example after a core reset and before the first request. Words already
+cached are kept, so a new region must hold the same map unless it is set after
+a core reset. After a core reset all configuration is at its reset value
+(Taconite-TPE specification, section Resets).
 
 Requests that meet
 ==================
@@ -467,8 +475,9 @@ Fill transactions
      - ``{status_address[47:8], 8'h00}``
 
 The fill master keeps the AXI rules. A valid stays 1, with its payload
-unchanged, until it is taken. Each AW has exactly one W beat, the W beats
-follow the order of their AWs, and a W beat is never presented before its AW.
+unchanged, until it is taken. Each AW has exactly one W beat, and the W beats
+follow the order of their AWs. A W beat is never presented before its AW is
+presented, and may be presented while that AW waits for ``fill_awready``.
 No ID is used twice among the outstanding reads, nor twice among the
 outstanding writes, so R and B may return in any order and interleaved in any
 way. ``fill_rready`` and ``fill_bready`` may be 0 while the response FIFOs are
@@ -581,7 +590,8 @@ Exactly one record therefore follows the reset when no flag changes
 afterwards.
 
 The condition has changed twice. Release 1.0 wrote the recovery record only
-while a pool was below. Release 1.1 wrote it if any pool had a nonzero
+if a pool was below at a ``clk_core`` edge while the fabric reset was applied
+in ``clk_core``. Release 1.1 wrote it if any pool had a nonzero
 threshold while the reset was applied in ``clk_core``, so a record asked for
 before a reset with every threshold at 0, such as that of a flag that fell
 because its threshold was written to 0, was either written once or lost. The
@@ -676,9 +686,9 @@ or W waits for its handshake delays a record by one ``clk_fabric`` cycle.
    * - a flag change
      - ``fill_awvalid`` of the first record whose values were taken after
        the change
-     - 4 ``clk_core`` and 8 ``clk_fabric`` cycles, or 2 ``clk_fabric``
-       cycles after the B of the record before it is taken, whichever is
-       later
+     - 4 ``clk_core`` periods plus 8 ``clk_fabric`` periods after the flag
+       change, or 2 ``clk_fabric`` cycles after the B of the record before it
+       is taken, whichever is later
    * - the rise of ``rst_fabric_n`` at the end of a fabric reset alone
      - ``fill_awvalid`` of the recovery record
      - the fifth ``clk_fabric`` edge after the third ``clk_core`` edge
@@ -711,7 +721,7 @@ cycles of the other clock.
      - normal
    * - ``host_rsp_valid``
      - 0 during the reset, responses of earlier requests are not sent
-     - normal, ERROR for requests whose fetch was lost
+     - normal, ERROR for requests whose fetch was lost (`Request outcomes`_)
    * - ``fill_arvalid``, ``fill_awvalid``, ``fill_wvalid``
      - handshakes already begun complete, nothing new until the core side is
        out of reset and drained

@@ -464,12 +464,13 @@ All requests of one entry have therefore read the same directory entry.
 Install
 -------
 
-An install writes the way that already holds the tag. Otherwise it writes the
-lowest-numbered invalid way of the set, and otherwise the way named by a
-two-bit counter of the slice that advances on each such replacement. Each
-cache word agrees with the backing map or with a live entry, so a word is not
-written back when it is replaced. The replacement choice changes which later
-lookups hit, but not the responses.
+The way is chosen when the lookup takes its entry, from the ways that it read:
+the way that holds the tag, else the lowest-numbered invalid way, else the way
+named by a two-bit counter of the slice that advances on each such
+replacement. Misses in one set whose installs are in flight together can
+therefore take the same way. Each cache word agrees with the backing map or
+with a live entry, so a word is not written back when it is replaced. The
+replacement choice changes which later lookups hit, but not the responses.
 
 Allocator
 ---------
@@ -774,8 +775,9 @@ sent are sent normally. Hits continue to be answered throughout.
 The core side sends the free counts and below flags to the fabric side again.
 From Release 1.1, one recovery record with sequence number 0 follows the
 reset, once the fill port is back, whenever any pool has a nonzero threshold,
-whether or not a pool is below. Release 1.0 wrote this record only while a pool
-was below its threshold (Taconite-TPE design review, row D2). Records in flight
+whether or not a pool is below. Release 1.0 wrote this record only if a pool
+was below at a ``clk_core`` edge while the fabric reset was applied in
+``clk_core`` (Taconite-TPE design review, row D2). Records in flight
 at the reset, and the case of every threshold at 0, are given in Taconite-TPE
 interface, section Records after a reset.
 
@@ -1750,7 +1752,8 @@ top writes low-water status records and what they carry.
   after a fabric reset and one more in each later record, wrapping from 255 to
   0. Bits [127:84] stay 0.
 * After a fabric reset alone, the recovery record is written whenever any pool
-  has a nonzero threshold. Release 1.0 wrote it only while a pool was below.
+  has a nonzero threshold. Release 1.0 wrote it only if a pool was below at a
+  ``clk_core`` edge while the fabric reset was applied in ``clk_core``.
 
 Taconite-TPE interface, section Low-water status, gives the exact rules. No
 port, mode or register of the TAP changes.
