@@ -7,6 +7,7 @@ include flow/eco1.mk
 include flow/grade_1ghz.mk
 include flow/b0.mk
 include flow/eco2.mk
+include flow/c0.mk
 include tools/verify.mk
 include tools/mutant_equiv.mk
 include model/model.mk
@@ -17,9 +18,10 @@ include model/model.mk
 -include flow/b0_bench.mk
 -include flow/grade_1ghz_checks.mk tools/grade_1ghz_checks.mk
 -include flow/release13_checks.mk tools/release13_checks.mk
+-include flow/c0_checks.mk tools/c0_checks.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all test ci checks model-tests bench signoff signoff-release12 signoff-slice-b0 signoff-top-b0 signoff-top-b1 signoff-slice signoff-top signoff-eco1 signoff-slice-1ghz signoff-top-1ghz \
+.PHONY: all test ci checks model-tests bench signoff signoff-release12 signoff-release13 signoff-slice-c0 signoff-top-c0 signoff-slice-b0 signoff-top-b0 signoff-top-b1 signoff-slice signoff-top signoff-eco1 signoff-slice-1ghz signoff-top-1ghz \
   early clean own-checks cells-check \
   floorplan-check power-ratio tap-proof scoreboard-proof ir-maps own-checks-eco1 flat-timing-eco1 \
   flat-clock-tree-eco1 cells-check-eco1 floorplan-check-eco1 power-ratio-eco1
@@ -47,9 +49,16 @@ early: tpe_slice-place tpe_top-place
 # --record writes each level's figures to runs/signoff.csv
 SIGNOFF_THREADS ?= 8
 SIGNOFF_ARGS ?= --record
+# Release 1.4: C0's slice and top, with their own checks
+signoff: signoff-slice-c0 signoff-top-c0 own-checks-c0
+signoff-slice-c0: tpe_slice_c0-final tpe_slice_c0-views c0-sources | preflight
+	signoff run signoff/tpe_slice_c0.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
+signoff-top-c0: signoff-slice-c0 tpe_top_c0-final c0-sources
+	signoff run signoff/tpe_top_c0.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
+
 # Release 1.3: B0's slice and top, and B1's top, with their own checks. B1 needs B0's slice run
 # alone, so that under -j2 the two top runs go side by side.
-signoff: signoff-slice-b0 signoff-top-b0 signoff-top-b1 own-checks-b0 own-checks-b1
+signoff-release13: signoff-slice-b0 signoff-top-b0 signoff-top-b1 own-checks-b0 own-checks-b1
 signoff-slice-b0: tpe_slice_b0-final tpe_slice_b0-views b0-sources | preflight
 	signoff run signoff/tpe_slice_b0.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 signoff-top-b0: signoff-slice-b0 tpe_top_b0-final b0-sources
@@ -162,7 +171,7 @@ endif
 # Release 1.3's own checks read the layouts and the sign-off runs where they stand, so each of them,
 # and each copy of a layout file, waits for its top's run, also under -j. Every level's first stage
 # waits for the preflight.
-ifneq ($(filter signoff signoff-slice-b0 signoff-top-b0 signoff-top-b1,$(MAKECMDGOALS)),)
+ifneq ($(filter signoff-release13 signoff-slice-b0 signoff-top-b0 signoff-top-b1,$(MAKECMDGOALS)),)
 $(foreach level,$(LEVELS) $(GRADE_LEVELS) $(B0_LEVELS),$(BUILD_DIR)/$(level)/1_synth.hash) $(ECO1_DIR)/0_rtl.hash \
   $(B1_DIR)/0_rtl.hash: | preflight
 release13_b0_checks = $(addprefix $(FLAT_B0_DIR)/,tpe_top.v tpe_top.odb tpe_slice.v tpe_slice.spef) cells-check-b0 \
@@ -173,6 +182,13 @@ release13_b1_checks = $(addprefix $(FLAT_B1_DIR)/,tpe_top.v tpe_top.odb tpe_slic
   reset-x-tpe_top_b1-final power-ratio-b1 spare-power-b1 bist-netlist-b1 ir-drop-b1 own-checks-b1
 $(release13_b0_checks): | signoff-top-b0
 $(release13_b1_checks): | signoff-top-b1
+endif
+
+# Release 1.4's own checks wait for C0's top run in the same way
+ifneq ($(filter signoff signoff-slice-c0 signoff-top-c0,$(MAKECMDGOALS)),)
+$(foreach level,$(LEVELS) $(GRADE_LEVELS) $(C0_LEVELS),$(BUILD_DIR)/$(level)/1_synth.hash) $(ECO1_DIR)/0_rtl.hash \
+  $(B1_DIR)/0_rtl.hash $(C0_DIR)/0_rtl.hash: | preflight
+$(c0_checks): | signoff-top-c0
 endif
 
 # maps of the static drop at full load, from the whole sign-off runs' own drop data

@@ -1,0 +1,1 @@
+source flow/tpe_slice_b0/route.tcl

@@ -1,0 +1,1 @@
+source flow/tpe_top_b0/eco.tcl
