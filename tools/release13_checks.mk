@@ -20,7 +20,7 @@ $(eval $(call release13_scan_shift,tpe_top_b1,$(B1_TOP)/8_final.v,$(B0_SLICE)/8_
 
 # four-state reset runs of a top's text, synthesized and final netlists, each with its slice
 # $(1): level, $(2): the text's copy, done when made, $(3): the text, $(4): reset bench, $(5): synthesized
-# netlist, $(6): final netlist, $(7): final netlist of the slice, $(8): folder of the runs
+# netlist, $(6): final netlist, $(7): final netlist of the slice, $(8): folder of the runs, $(9): text of the slice
 define release13_reset_x
 reset-x-$(1) reset-x-$(1)-netlist reset-x-$(1)-final: RESET_X_BENCH = $(4)
 reset-x-$(1) reset-x-$(1)-netlist reset-x-$(1)-final: RESET_X_FIGURES += reset_x_record_unknown_bits
@@ -32,7 +32,7 @@ reset-x-$(1)-netlist: $(4)
 	$$(call grade_require,$(5))
 	mkdir -p $(8)/reset_x_netlist
 	$$(reset_x_cells) $(5):tpe_top > $(8)/reset_x_netlist/cells.v
-	$$(call reset_x_run,$(8)/reset_x_netlist,$(1) netlist reset,$$(tpe_slice_b0_SOURCES) $(5))
+	$$(call reset_x_run,$(8)/reset_x_netlist,$(1) netlist reset,$(9) $(5))
 
 reset-x-$(1)-final: $(4)
 	$$(call grade_require,$(6) $(7))
@@ -41,9 +41,9 @@ endef
 
 # B0's top has the ECO-1 text and bench, as the grade; B1's has ECO-2's on them
 $(eval $(call release13_reset_x,tpe_top_b0,$(ECO1_SRC)/rtl.done,$(tpe_top_b0_SOURCES),$(ECO1_RESET_X_TB), \
-  $(B0_TOP)/1_synth.v,$(B0_TOP)/8_final.v,$(B0_SLICE)/8_final.v,$(B0_VERIFY_DIR)/tpe_top_b0))
+  $(B0_TOP)/1_synth.v,$(B0_TOP)/8_final.v,$(B0_SLICE)/8_final.v,$(B0_VERIFY_DIR)/tpe_top_b0,$(tpe_slice_b0_SOURCES)))
 $(eval $(call release13_reset_x,tpe_top_b1,$(B1_SRC)/rtl.done,$(tpe_top_b1_SOURCES),$(ECO2_RESET_X_TB), \
-  $(B1_TOP)/1_synth.v,$(B1_TOP)/8_final.v,$(B0_SLICE)/8_final.v,$(B1_VERIFY_DIR)/tpe_top_b1))
+  $(B1_TOP)/1_synth.v,$(B1_TOP)/8_final.v,$(B0_SLICE)/8_final.v,$(B1_VERIFY_DIR)/tpe_top_b1,$(tpe_slice_b0_SOURCES)))
 
 # memory BIST through the TAP on the final netlists, the core clock at 1.000 ns
 bist-netlist-b0: private bist_netlist_dir = $(B0_VERIFY_DIR)/bist_netlist
@@ -61,7 +61,7 @@ $(call bist_simulate,$(1),$(bist_period) $(3)); status=$$?; \
     { echo "FAIL the run did not take the core period of $(RELEASE13_PERIOD_PS) ps"; failed=1; }
 endef
 
-bist-netlist-b0 bist-netlist-b1:
+bist-netlist-b0 bist-netlist-b1 bist-netlist-c0:
 	$(call grade_require,$(bist_netlists))
 	rm -rf $(bist_netlist_dir)
 	mkdir -p $(bist_netlist_dir)/clean $(bist_netlist_dir)/fault
