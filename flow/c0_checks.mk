@@ -5,7 +5,7 @@ C0_TOP = $(BUILD_DIR)/tpe_top_c0
 FLAT_C0_DIR = $(C0_CHECKS_DIR)/flat
 
 .PHONY: own-checks-c0 flat-timing-c0 flat-clock-tree-c0 cells-check-c0 floorplan-check-c0 power-ratio-c0 \
-  spare-power-c0 ir-drop-c0 spare-check-c0 shift-hold-c0 shift-hold-b1
+  spare-power-c0 ir-drop-c0 spare-check-c0 shift-hold-c0 shift-hold-released
 
 own-checks-c0: flat-timing-c0 flat-clock-tree-c0 cells-check-c0 floorplan-check-c0 scan-shift-tpe_slice_c0 \
   scan-shift-tpe_top_c0 reset-x-tpe_top_c0 reset-x-tpe_top_c0-netlist reset-x-tpe_top_c0-final power-ratio-c0 \
@@ -50,17 +50,19 @@ spare-check-c0:
 	  exit $$status
 
 # shift-mode hold from scan_en and the reset pins into each domain that they reach, on the flat
-# netlists at the fast corner. C0's constraints must check every group; B1's are reported as made.
+# netlists at the fast corner. C0's constraints must check every group.
 # $(1): folder of the flat sessions, $(2): constraints, $(3): report, $(4): 1 when every group must be checked
 shift_hold = CORNER=fast FLAT=$(1) SDC=$(2) REPORT=$(3) REQUIRE_CHECKED=$(4) THREADS=$(THREADS) \
   LIBS='$(grade_flat_libs_fast)' $(RUN_LAYOUT) flow/shift_hold.tcl > $(basename $(3)).log 2>&1 || { cat $(3); exit 1; }; cat $(3)
 
-shift-hold-c0 shift-hold-b1: private THREADS = $(FLAT_THREADS)
+shift-hold-c0 shift-hold-released: private THREADS = $(FLAT_THREADS)
 shift-hold-c0: $(call flat_inputs,$(FLAT_C0_DIR)) flow/shift_hold.tcl
 	$(call shift_hold,$(FLAT_C0_DIR),constraints/tpe_top_c0.sdc,$(FLAT_C0_DIR)/shift_hold.rpt,1)
 
-shift-hold-b1: $(call flat_inputs,$(FLAT_B1_DIR)) flow/shift_hold.tcl
-	$(call shift_hold,$(FLAT_B1_DIR),constraints/tpe_top_b1.sdc,$(FLAT_B1_DIR)/shift_hold.rpt,0)
+# the released tops' constraints on C0's flat netlists, to show which of these paths they check
+shift-hold-released: $(call flat_inputs,$(FLAT_C0_DIR)) flow/shift_hold.tcl
+	$(foreach level,tpe_top tpe_top_1ghz tpe_top_b0 tpe_top_b1, \
+	  $(call shift_hold,$(FLAT_C0_DIR),constraints/$(level).sdc,$(FLAT_C0_DIR)/shift_hold_$(level).rpt,0);)
 
 c0_checks = $(addprefix $(FLAT_C0_DIR)/,tpe_top.v tpe_top.odb tpe_slice.v tpe_slice.spef) cells-check-c0 \
   floorplan-check-c0 scan-shift-tpe_slice_c0 scan-shift-tpe_top_c0 reset-x-tpe_top_c0 reset-x-tpe_top_c0-netlist \
