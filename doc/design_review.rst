@@ -73,8 +73,10 @@ Closed
      - Emptied words are not written back. Frees merge into the word
        registers, a free into a full word writes one-hot, others are queued
        read-modify-writes.
-     - ``pool_empty`` (pool run dry, releases among allocations). The rate of
-       one allocation per cycle is not measured yet.
+     - ``pool_empty`` (pool run dry, releases among allocations), and
+       ``alloc_rate`` for the rate, which Releases 1.0 to 1.3 miss at one
+       allocation per three cycles in a slice and C0 meets (row C1 of
+       `C0 review`_)
    * - R5
      - The slice entry gate opens only on wake, so a reset, the sweep and a
        BIST run never clock the slice, which wakes later in its power-up
@@ -305,7 +307,8 @@ Closed
        synchronized done bit is 1, and showed the previous run's fail bits.
      - minor
      - The done and fail bits that the TAP captures load on the same ``tck``
-       edge from held data.
+       edge from held data. A run made while ``tck`` is stopped is row C2 of
+       `C0 review`_.
      - ``bist`` (every capture, one of them in the first cycle of done)
    * - D6
      - The TAP has no TRST, so in a four-state simulation of the synthesized
@@ -517,3 +520,58 @@ Spare cells and ECO-2 review (B0 and B1)
        with the expectations of stepping B1
 
 No row of this review is open.
+
+C0 review
+=========
+
+Rows C1 to C3 come from checks of Release 1.3 at its ports and in its
+constraints, and each is repaired in C0 (Taconite-TPE specification, section
+C0). Their bench runs are those of C0's bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - Eight first writes to eight extents of one slice, whose words are
+       cached unmapped, taken on consecutive cycles, are answered one per
+       three cycles, 21 cycles from the first ALLOCATED response to the last.
+       The replay engine loaded an entry only while idle, and each write has
+       an entry of its own. Unmaps of different extents go at the same rate.
+     - serious
+     - The engine's loader takes the next ready entry in the cycle of the
+       last take from the one before, and the taken request executes in the
+       next cycle with its entry's state, so requests of different entries
+       execute one per cycle.
+     - ``alloc_rate`` (``FIGURE alloc_per_kcycle``, at least 1,000, and eight
+       unmaps one per cycle) and the goal ``bench_min_alloc_per_kcycle`` in
+       C0's limits; ``same_extent``, ``scoreboard_full`` and ``pool_empty``
+       for the order within an entry's list
+   * - C2
+     - A BIST run started just before ``tck`` stops, and ended while it is
+       stopped, left the previous run's fail bits in BIST_STATUS. The fail
+       bits were loaded only on a rising edge of the synchronized done bit,
+       and the test clock never saw the done bit low.
+     - serious
+     - A slice's done bit goes to the test clock only after the test clock
+       has shown it 0, so every completed run gives a rising edge there,
+       whatever ``tck`` did while it lasted.
+     - ``bist_tck_stop`` (a read-disturb fault found by a run of repeat 4
+       made with ``tck`` stopped, after a clean run of repeat 1), ``bist``
+   * - C3
+     - In shift mode, the paths from ``scan_en`` into the ``clk_fabric`` and
+       ``tck`` registers and clock gates, and from each reset pin through the
+       ``test_mode`` bypass into the other domain, had no hold check, because
+       the clock pairs' hold false paths apply in every mode and these inputs
+       were referred to one clock.
+     - serious
+     - In shift mode ``scan_en`` is referred to all three clocks and each
+       reset pin also to the other domain's clock, so every one of these
+       paths has a hold check against its own clock.
+     - the shift-mode hold check (``make shift-hold-c0``) and the sign-off
+       command's timing check in shift mode

@@ -425,7 +425,17 @@ request is handled in this order.
    entry, and joins its list.
 
 One replay engine per slice executes the lists of entries whose state is
-known, one request per cycle in arrival order, against the running state.
+known, one request per cycle in arrival order, against the running state. Its
+loader holds one entry and takes one request from the head of its list in
+each cycle, and the request executes in the next cycle. In the cycle of the
+last take the loader loads the next entry whose list is ready, lowest number
+first, so requests of different entries also execute one per cycle, and each
+pool can allocate in every cycle. An entry is loaded only while none of its
+requests executes, so it is loaded with its final state. Releases 1.0 to 1.3
+load an entry only while the engine is idle, which costs two cycles for each
+entry, so requests that each have an entry of their own, such as first writes
+to different extents whose words are cached unmapped, execute one per three
+cycles (Taconite-TPE design review, row R4). C0 loads as described above.
 Requests that join a list during its replay go to its end, so a request that
 meets an entry whose fetch has returned executes within a few cycles.
 Executing a request gives the outcomes that Taconite-TPE interface, section
@@ -707,6 +717,10 @@ Clocks and crossings
      - quasi-static, taken at the start edge
    * - BIST done, one bit per slice
      - ``clk_core``, ``tck``
+     - two-flop synchronizer per bit; in C0 raised only after the test clock
+       has shown it 0
+   * - BIST done as shown to the test clock (C0)
+     - ``tck``, ``clk_core``
      - two-flop synchronizer per bit
    * - BIST fail bits
      - ``clk_core``, ``tck``
@@ -2255,3 +2269,40 @@ B1. Every cell keeps its place and master, and the slice is unchanged.
 The bench of B1 adds the runs ``status_recovery_zero``,
 ``status_no_threshold``, ``status_both_resets`` and ``status_wrap_bit84``, and
 its ``status_resets`` expects the records of stepping B1.
+
+C0
+==
+
+C0 is a new base-layer stepping of the 1 GHz part, with B1's function (ECO-1
+and ECO-2 as at B1) and three repairs. It is a drop-in for B1, with the
+grade's outline, ports, pins and pin order, and it keeps B0's spare cells. Its
+levels are ``tpe_slice_c0`` and ``tpe_top_c0``, and it is Release 1.4.
+
+Function
+--------
+
+* The replay engine executes one request per cycle also across entries, as
+  `Scoreboard`_ describes, so each pool of a slice can allocate in every
+  cycle (Taconite-TPE design review, row C1).
+* A slice's BIST done bit goes to the test clock only after the test clock
+  has shown it 0, so BIST_STATUS shows the last completed run also when
+  ``tck`` stopped while it ran (row C2, and Taconite-TPE interface, section
+  Test access port).
+* In shift mode ``scan_en`` is referred to all three clocks and each reset pin
+  also to the other domain's clock, so that the paths from these inputs into
+  every domain have a hold check against their own clock, and the shift-mode
+  hold repair sees them (row C3).
+
+The change is the patch ``c0/rtl.patch``, which applies to B1's RTL, and the
+constraints of both levels are ``constraints/tpe_slice_c0.sdc`` and
+``constraints/tpe_top_c0.sdc``. The bench of C0 adds the runs ``alloc_rate``,
+which prints the figure ``alloc_per_kcycle``, and ``bist_tck_stop``.
+
+Method
+------
+
+Both levels are laid out from synthesis with B0's stages and settings, the
+spare stage among them, so that C0 has spare cells of the same mix and reach
+as B0 (`Spare cells (B0)`_). The slice and the top take the grade's pins, as
+B0 does. The scripts of ECO-2's metal change stay in the tree for B1 and are
+not used by C0.
