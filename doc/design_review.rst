@@ -543,11 +543,15 @@ C0). Their bench runs are those of C0's bench.
        three cycles, 21 cycles from the first ALLOCATED response to the last.
        The replay engine loaded an entry only while idle, and each write has
        an entry of its own. Unmaps of different extents go at the same rate.
+       With that mended, the burst still came two cycles apart, because each
+       write's install held the next lookups at edge 4.
      - serious
      - The engine's loader takes the next ready entry in the cycle of the
        last take from the one before, and the taken request executes in the
        next cycle with its entry's state, so requests of different entries
-       execute one per cycle.
+       execute one per cycle. A lookup goes ahead of an install, which waits
+       in its register for a free cycle of the ways' port, and its entry
+       retires only after it lands.
      - ``alloc_rate`` (``FIGURE alloc_per_kcycle``, at least 1,000, and eight
        unmaps one per cycle) and the goal ``bench_min_alloc_per_kcycle`` in
        C0's limits; ``same_extent``, ``scoreboard_full`` and ``pool_empty``

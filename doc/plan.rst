@@ -349,8 +349,11 @@ out of the credit loop at the centre. The top passes requests in order, one per
 cycle. A request whose slice holds no credit stalls the requests behind it,
 whatever their slice. A slice starts at most one lookup per cycle. An install
 is written from a scoreboard register into one word of one way, and it takes
-the ways' port for that cycle, so the lookup at edge 4 waits in any cycle in
-which an install writes. Installs never pass through edges 5 to 7. A lookup
+the ways' port for that cycle. In Releases 1.0 to 1.3 the lookup at edge 4
+waits in any cycle in which an install writes. In C0 the lookup goes first,
+and the install waits in its register for a cycle in which no lookup reads
+the ways; its entry does not retire before it lands (`Scoreboard`_). Installs
+never pass through edges 5 to 7. A lookup
 behind an unmap or an allocating write of its extent that is still in edges 5
 to 7 finds that request's scoreboard entry, and does not act on the stale word
 it read (`Scoreboard`_).
@@ -2282,8 +2285,9 @@ Function
 --------
 
 * The replay engine executes one request per cycle also across entries, as
-  `Scoreboard`_ describes, so each pool of a slice can allocate in every
-  cycle (Taconite-TPE design review, row C1).
+  `Scoreboard`_ describes, and a lookup goes ahead of an install on the ways'
+  port (`Hit pipeline`_), so each pool of a slice can allocate in every cycle
+  (Taconite-TPE design review, row C1).
 * A slice's BIST done bit goes to the test clock only after the test clock
   has shown it 0, so BIST_STATUS shows the last completed run also when
   ``tck`` stopped while it ran (row C2, and Taconite-TPE interface, section

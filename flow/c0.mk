@@ -53,7 +53,7 @@ $(foreach level,$(C0_LEVELS),$(eval $(call b0_rules,$(level))))
 
 define c0_settings
 $$(BUILD_DIR)/$(1)_c0/placed/5_place.hash: flow/$(1)_b0/place.tcl flow/$(1)_1ghz/place.tcl
-$$(BUILD_DIR)/$(1)_c0/5_spare.hash: flow/$(1)_b0/spare.tcl
+$$(BUILD_DIR)/$(1)_c0/5_spare.hash: flow/$(1)_b0/spare.tcl flow/c0_port_nets.tcl
 $$(BUILD_DIR)/$(1)_c0/6_cts.hash: flow/$(1)_b0/cts.tcl flow/$(1)_1ghz/cts.tcl
 $$(BUILD_DIR)/$(1)_c0/7_route.hash: flow/$(1)_b0/route.tcl flow/$(1)_1ghz/route.tcl
 $$(BUILD_DIR)/$(1)_c0/7_eco.hash: flow/$(1)_b0/eco.tcl flow/$(1)_1ghz/eco.tcl
