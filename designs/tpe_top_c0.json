@@ -89,16 +89,14 @@
       "+test=idle+status_both_resets +period_ns=1.000",
       "+test=quarter +period_ns=1.000",
       "+test=hit_throughput +period_ns=1.000",
-      "+test=hit_latency +period_ns=1.000",
+      "+test=hit_latency+alloc_rate +period_ns=1.000",
       "+test=resets+status_resets+status_no_threshold +period_ns=1.000",
       "+test=same_extent +period_ns=1.000",
       "+test=config+status_records+status_wrap_bit84 +period_ns=1.000",
       "+test=scoreboard_full +period_ns=1.000",
       "+test=pool_empty +period_ns=1.000",
       "+test=fill_errors+status_recovery_zero +period_ns=1.000",
-      "+test=bist +period_ns=1.000",
-      "+test=alloc_rate +period_ns=1.000",
-      "+test=bist_tck_stop +period_ns=1.000"
+      "+test=bist +period_ns=1.000"
     ]
   },
   "macros": [

@@ -9,7 +9,7 @@ FLAT_C0_DIR = $(C0_CHECKS_DIR)/flat
 
 own-checks-c0: flat-timing-c0 flat-clock-tree-c0 cells-check-c0 floorplan-check-c0 scan-shift-tpe_slice_c0 \
   scan-shift-tpe_top_c0 reset-x-tpe_top_c0 reset-x-tpe_top_c0-netlist reset-x-tpe_top_c0-final power-ratio-c0 \
-  spare-power-c0 bist-netlist-c0 ir-drop-c0 spare-check-c0 shift-hold-c0 | preflight
+  spare-power-c0 bist-netlist-c0 bench-faults-c0 ir-drop-c0 spare-check-c0 shift-hold-c0 | preflight
 
 $(eval $(call release13_flat_rules,c0,$(FLAT_C0_DIR),$(C0_TOP),$(C0_SLICE),constraints/tpe_top_c0.sdc))
 
@@ -66,5 +66,5 @@ shift-hold-released: $(call flat_inputs,$(FLAT_C0_DIR)) flow/shift_hold.tcl
 
 c0_checks = $(addprefix $(FLAT_C0_DIR)/,tpe_top.v tpe_top.odb tpe_slice.v tpe_slice.spef) cells-check-c0 \
   floorplan-check-c0 scan-shift-tpe_slice_c0 scan-shift-tpe_top_c0 reset-x-tpe_top_c0 reset-x-tpe_top_c0-netlist \
-  reset-x-tpe_top_c0-final power-ratio-c0 spare-power-c0 bist-netlist-c0 ir-drop-c0 spare-check-c0 shift-hold-c0 \
+  reset-x-tpe_top_c0-final power-ratio-c0 spare-power-c0 bist-netlist-c0 bench-faults-c0 ir-drop-c0 spare-check-c0 shift-hold-c0 \
   own-checks-c0
