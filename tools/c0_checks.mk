@@ -14,3 +14,24 @@ $(eval $(call release13_reset_x,tpe_top_c0,$(C0_SRC)/rtl.done,$(tpe_top_c0_SOURC
 bist-netlist-c0: private bist_netlist_dir = $(C0_VERIFY_DIR)/bist_netlist
 bist-netlist-c0: private bist_netlists = $(C0_TOP)/8_final.v $(C0_SLICE)/8_final.v
 bist-netlist-c0: private bist_period = +period_ns=$(RELEASE13_PERIOD_NS)
+
+# The runs of C0's bench that plant an SRAM fault need the bench's own SRAM models, which the
+# sign-off command's bench run replaces with the kit's, so they run here. A run passes only on its
+# BENCH PASS line, since the bench reports its failures without an exit status.
+C0_FAULT_RUNS = bist_tck_stop bist_repeat4
+C0_FAULT_DIR = $(C0_VERIFY_DIR)/bench_faults
+
+.PHONY: bench-faults-c0
+bench-faults-c0: c0-sources
+	rm -rf $(C0_FAULT_DIR)
+	mkdir -p $(C0_FAULT_DIR)
+	{ echo "+incdir+$(C0_SRC)/tb"; ls $(C0_SRC)/tb/models/*.sv; \
+	  for file in $(tpe_top_c0_SOURCES); do echo $$file; done; echo $(C0_SRC)/tb/tpe_tb.sv; } > $(C0_FAULT_DIR)/files.f
+	status=0; \
+	  for run in $(C0_FAULT_RUNS); do \
+	    $(SIM_TOOL) sim -f $(C0_FAULT_DIR)/files.f --top tpe_tb --seed 1 --threads 1 +test=$$run \
+	      +period_ns=$(RELEASE13_PERIOD_NS) > $(C0_FAULT_DIR)/$$run.log 2>&1; \
+	    grep -h '^bist\|^BENCH' $(C0_FAULT_DIR)/$$run.log; \
+	    grep -q '^BENCH PASS' $(C0_FAULT_DIR)/$$run.log || { echo "FAIL $$run"; status=1; }; \
+	  done; \
+	  exit $$status
