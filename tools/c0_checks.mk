@@ -35,3 +35,28 @@ bench-faults-c0: c0-sources
 	    grep -q '^BENCH PASS' $(C0_FAULT_DIR)/$$run.log || { echo "FAIL $$run"; status=1; }; \
 	  done; \
 	  exit $$status
+
+# The allocation figure of each release: C0's alloc_rate run on the RTL of Release 1.0 (900 MHz),
+# of ECO-1 (Releases 1.1 and 1.2 and B0), of B1 and of C0. The earlier releases fail the run's bar
+# by design, so only a missing figure fails here.
+ALLOC_RATE_DIR = $(C0_CHECKS_DIR)/alloc_rate
+alloc_rate_releases = release10:rtl:1.111 eco1:$(ECO1_SRC)/rtl:1.000 b1:$(B1_SRC)/rtl:1.000 c0:$(C0_SRC)/rtl:1.000
+
+.PHONY: alloc-rate-releases
+alloc-rate-releases: c0-sources eco1-sources b1-sources
+	rm -rf $(ALLOC_RATE_DIR)
+	mkdir -p $(ALLOC_RATE_DIR)
+	status=0; \
+	  for release in $(alloc_rate_releases); do \
+	    name=$${release%%:*}; rest=$${release#*:}; text=$${rest%%:*}; period=$${rest#*:}; \
+	    { echo "+incdir+$(C0_SRC)/tb"; ls $(C0_SRC)/tb/models/*.sv; \
+	      for file in $(notdir $(tpe_top_c0_SOURCES)); do echo $$text/$$file; done; \
+	      echo $(C0_SRC)/tb/tpe_tb.sv; } > $(ALLOC_RATE_DIR)/$$name.f; \
+	    $(SIM_TOOL) sim -f $(ALLOC_RATE_DIR)/$$name.f --top tpe_tb --seed 1 --threads 1 +test=alloc_rate \
+	      +period_ns=$$period > $(ALLOC_RATE_DIR)/$$name.log 2>&1; \
+	    figure=$$(sed -n 's/^FIGURE alloc_per_kcycle //p' $(ALLOC_RATE_DIR)/$$name.log); \
+	    unmaps=$$(sed -n 's/^alloc_rate: eight unmaps answered \([0-9]*\) cycles.*/\1/p' $(ALLOC_RATE_DIR)/$$name.log); \
+	    echo "$$name at $$period ns: alloc_per_kcycle $${figure:-none}, eight unmaps in $${unmaps:-none} cycles"; \
+	    test -n "$$figure" || status=1; \
+	  done; \
+	  exit $$status
