@@ -50,6 +50,24 @@ tpe_slice_b0,setup_slack_ns,0.045177
 tpe_slice_b0,synth_cells,28976
 tpe_slice_b0,timed_endpoints,43544
 tpe_slice_b0,wire_length_um,237587
+tpe_slice_c0,bench_accepted_per_kcycle,1000
+tpe_slice_c0,bench_alloc_per_kcycle,1000
+tpe_slice_c0,bench_hit_latency_cycles,10
+tpe_slice_c0,bench_window_end_ns,4070
+tpe_slice_c0,bench_window_start_ns,1070
+tpe_slice_c0,bench_workload_accepted_per_kcycle,598
+tpe_slice_c0,cell_area_um2,5061.58
+tpe_slice_c0,core_area_um2,19968.8
+tpe_slice_c0,die_area_um2,20748.9
+tpe_slice_c0,excepted_endpoints,0
+tpe_slice_c0,exceptions,2
+tpe_slice_c0,hold_slack_ns,0.016532
+tpe_slice_c0,period_ns,1
+tpe_slice_c0,power_mw,27.6259
+tpe_slice_c0,setup_slack_ns,0.046156
+tpe_slice_c0,synth_cells,28998
+tpe_slice_c0,timed_endpoints,43825
+tpe_slice_c0,wire_length_um,234199
 tpe_top,bench_accepted_per_kcycle,1000
 tpe_top,bench_hit_latency_cycles,10
 tpe_top,bench_window_end_ns,4442
