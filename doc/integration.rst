@@ -619,3 +619,33 @@ The spare cells are dont_touch in the delivered netlists except the spare
 flops, which sit on the scan chains with their data inputs tied. A chip-level
 tool must not remove them as unloaded logic. Their leakage and the clock power
 of the spare flops are part of the block's figures in the README.
+
+C0 (Release 1.4)
+================
+
+Release 1.4 is stepping C0 of the 1 GHz part (Taconite-TPE specification,
+section C0), a new base-layer revision with B1's function and three repairs,
+and a drop-in for B1: the outline, floorplan, macro places, pins, their order
+and layers, the bump grid and the clock entries are the grade's, which the
+sign-off command's frozen check holds at both C0 levels. C0 carries spare cells
+of B0's mix and reach in clusters of its own, so the spare cells' places and
+names differ from B0's, and a later metal fix maps onto C0's spares. ``make
+handoff`` delivers C0's slice into ``build/handoff/tpe_slice_c0/`` and its top
+into ``build/handoff/tpe_top_c0/``, under the design names ``tpe_slice`` and
+``tpe_top``.
+
+What changes for the chip:
+
+* A slice answers first writes and unmaps of different extents, and the other
+  requests that each take a scoreboard entry of their own, one per cycle
+  instead of one per three cycles. No port's protocol changes.
+* BIST_STATUS shows the last completed run also when ``tck`` was stopped while
+  it ran. A capture lags the core by the cycles that Taconite-TPE interface,
+  section Test access port, gives, so a tester that stops ``tck`` during a run
+  reads the status only after the seventh ``tck`` edge from the restart.
+* The shift-mode constraints refer ``scan_en`` to all three clocks and each
+  reset pin also to the other domain's clock. A chip-level test constraint
+  must do the same, or the hold paths from these pins into the ``clk_fabric``
+  and ``tck`` registers go unchecked at the chip level too.
+* The scan chains hold C0's registers, so the chip's scan patterns must be
+  generated again for C0.

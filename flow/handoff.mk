@@ -7,8 +7,8 @@ HANDOFF_CORNERS = slow typical fast
 # Each delivered folder holds one design under its own name. The ECO-1 top is delivered as tpe_top
 # from its own build folder, beside the released views of the slice. The 1 GHz grade's levels are
 # delivered as tpe_slice and tpe_top from theirs, with the grade's constraints and views, and so are
-# Release 1.3's B0 slice and top and B1 top.
-HANDOFF_LEVELS = $(LEVELS) tpe_top_eco1 $(GRADE_LEVELS) $(B0_LEVELS) tpe_top_b1
+# Release 1.3's B0 slice and top and B1 top, and Release 1.4's C0 slice and top.
+HANDOFF_LEVELS = $(LEVELS) tpe_top_eco1 $(GRADE_LEVELS) $(B0_LEVELS) tpe_top_b1 $(C0_LEVELS)
 handoff_design = $(or $(handoff_design_$(1)),$(1))
 handoff_design_tpe_top_eco1 = tpe_top
 handoff_design_tpe_slice_1ghz = tpe_slice
@@ -16,10 +16,12 @@ handoff_design_tpe_top_1ghz = tpe_top
 handoff_design_tpe_slice_b0 = tpe_slice
 handoff_design_tpe_top_b0 = tpe_top
 handoff_design_tpe_top_b1 = tpe_top
+handoff_design_tpe_slice_c0 = tpe_slice
+handoff_design_tpe_top_c0 = tpe_top
 handoff_name = $(call handoff_design,$*)
 
 # the constraints and views that each level was laid out with
-handoff_grade = $(filter $(1),$(GRADE_LEVELS) $(B0_LEVELS) tpe_top_b1)
+handoff_grade = $(filter $(1),$(GRADE_LEVELS) $(B0_LEVELS) tpe_top_b1 $(C0_LEVELS))
 handoff_sdc = constraints/$(if $(call handoff_grade,$(1)),$(1),$(call handoff_design,$(1))).sdc
 handoff_libs = $(if $(call handoff_grade,$(1)),$(GRADE_$(2)_LIBS),$($(2)_LIBS))
 handoff_cell_lefs = $(if $(call handoff_grade,$(1)),$(GRADE_CELL_LEFS),$(CELL_LEFS))
@@ -37,7 +39,7 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/manifest.txt)
 # the layout. A level that is not built stops the hand-off at its first missing file.
 handoff_finals = $(addprefix $(BUILD_DIR)/$(1)/,8_final.odb 8_final.v 8_final.gds)
 
-$(foreach level,tpe_top tpe_top_1ghz tpe_top_b0 tpe_top_b1,$(eval $(HANDOFF_WORK)/$(level)/inputs.hash: $(call handoff_block_lefs,$(level)) \
+$(foreach level,tpe_top tpe_top_1ghz tpe_top_b0 tpe_top_b1 tpe_top_c0,$(eval $(HANDOFF_WORK)/$(level)/inputs.hash: $(call handoff_block_lefs,$(level)) \
   $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_block_libs,$(level),$(corner)))))
 
 # $(1): the target that builds the level
