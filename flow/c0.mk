@@ -68,3 +68,9 @@ $(foreach suffix,lef spef slow.lib fast.lib typical.lib,$(eval \
   $(BUILD_DIR)/tpe_slice_c0/9_views/tpe_slice$(if $(filter %.lib,$(suffix)),_,.)$(suffix): $(BUILD_DIR)/tpe_slice_c0/9_views.done ;))
 $(foreach suffix,lef slow.lib fast.lib typical.lib,$(eval \
   $(BUILD_DIR)/tpe_slice_c0/6_abstract/tpe_slice$(if $(filter %.lib,$(suffix)),_,.)$(suffix): $(BUILD_DIR)/tpe_slice_c0/6_abstract.done ;))
+
+# pictures of C0's levels with their spare clusters
+.PHONY: spare-images-c0
+spare-images-c0:
+	$(call spare_picture,$(BUILD_DIR)/tpe_top_c0,tpe_top_c0,tpe_top_c0,0.5,$(BUILD_DIR)/tpe_top_c0/5_spare.json)
+	$(call spare_picture,$(BUILD_DIR)/tpe_slice_c0,tpe_slice_c0,tpe_slice_c0,0.15,$(BUILD_DIR)/tpe_slice_c0/5_spare.json)
