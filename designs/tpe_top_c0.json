@@ -91,7 +91,7 @@
       "+test=hit_throughput +period_ns=1.000",
       "+test=hit_latency+alloc_rate +period_ns=1.000",
       "+test=resets+status_resets+status_no_threshold +period_ns=1.000",
-      "+test=same_extent +period_ns=1.000",
+      "+test=same_extent+install_hold +period_ns=1.000",
       "+test=config+status_records+status_wrap_bit84 +period_ns=1.000",
       "+test=scoreboard_full +period_ns=1.000",
       "+test=pool_empty +period_ns=1.000",

@@ -554,8 +554,12 @@ C0). Their bench runs are those of C0's bench.
        retires only after it lands.
      - ``alloc_rate`` (``FIGURE alloc_per_kcycle``, at least 1,000, and eight
        unmaps one per cycle) and the goal ``bench_min_alloc_per_kcycle`` in
-       C0's limits; ``same_extent``, ``scoreboard_full`` and ``pool_empty``
-       for the order within an entry's list
+       C0's limits; ``install_hold`` (an install held behind a stream of
+       lookups past its entry's map write, then a read and a write of the
+       extent, with the entry first 0 and then 1), which fails on copies
+       whose retirement ignores the held install or guards the wrong entry;
+       ``same_extent``, ``scoreboard_full`` and ``pool_empty`` for the order
+       within an entry's list
    * - C2
      - A BIST run started just before ``tck`` stops, and ended while it is
        stopped, left the previous run's fail bits in BIST_STATUS. The fail

@@ -2300,7 +2300,11 @@ Function
 The change is the patch ``c0/rtl.patch``, which applies to B1's RTL, and the
 constraints of both levels are ``constraints/tpe_slice_c0.sdc`` and
 ``constraints/tpe_top_c0.sdc``. The bench of C0 adds the runs ``alloc_rate``,
-which prints the figure ``alloc_per_kcycle``, and ``bist_tck_stop``.
+which prints the figure ``alloc_per_kcycle``, ``install_hold``, which holds an
+install behind a stream of lookups until its entry's map write is
+acknowledged and then reads the extent, and ``bist_tck_stop`` and
+``bist_repeat4``, which plant an SRAM fault and so run with the bench's own
+SRAM models (``make bench-faults-c0``).
 
 Method
 ------
