@@ -642,7 +642,8 @@ What changes for the chip:
 * BIST_STATUS shows the last completed run also when ``tck`` was stopped while
   it ran. A capture lags the core by the cycles that Taconite-TPE interface,
   section Test access port, gives, so a tester that stops ``tck`` during a run
-  reads the status only after the seventh ``tck`` edge from the restart.
+  captures the status at the seventh rising ``tck`` edge from the restart or
+  later.
 * The shift-mode constraints refer ``scan_en`` to all three clocks and each
   reset pin also to the other domain's clock. A chip-level test constraint
   must do the same, or the hold paths from these pins into the ``clk_fabric``

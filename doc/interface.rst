@@ -840,13 +840,13 @@ that at least one read of that memory returned a wrong word.
 
 The status reaches the test clock through a two-flop synchronizer and a held
 register, so while ``tck`` runs a capture shows the core's done and fail bits
-as they stood before the third ``tck`` edge ahead of it. In C0 a slice's done
+as they stood before the third rising ``tck`` edge ahead of it. In C0 a slice's done
 bit reaches the test clock only after the test clock has shown it 0. A run
-that ends while ``tck`` is stopped therefore shows from the seventh ``tck``
-edge after ``tck`` restarts, with ``tck`` at its 10 ns period, and until then
-the captured done bit reads as before the stop and then 0. Releases 1.0 to
-1.3 show such a run only if ``tck`` made at least one edge while its done
-bit was 0, and otherwise keep the previous run's fail bits (Taconite-TPE
+that ends while ``tck`` is stopped therefore shows in a capture at the seventh
+rising ``tck`` edge after ``tck`` restarts or later, with ``tck`` at its 10 ns
+period, and until then the captured done bit reads as before the stop and then
+0. Releases 1.0 to 1.3 show such a run only if ``tck`` made at least one
+rising edge while its done bit was 0, and otherwise keep the previous run's fail bits (Taconite-TPE
 design review, row C2).
 
 A BIST run is made in these steps.

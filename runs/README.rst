@@ -310,6 +310,26 @@ record of each run that decided something is in this folder.
      -
      - slice 16, 28, 90 and top 2, 22 proved; slice 18 observable; grade slice 4 caught by a proof
      - ``1afea6b``
+   * - c0-1
+     - C0 slice
+     - GDS
+     - +37.7
+     - 0
+     - +16.8
+     -
+     - 0
+     - 588 spares in 21 clusters
+     - ``0805c39``
+   * - c0-1
+     - C0 top
+     - GDS
+     - +32.2
+     - 0
+     - +15.2
+     -
+     - 0
+     - 1,102 spares in 37 clusters, 7 SLVT cells
+     - ``0805c39``
 
 Records: ``depth_trial.rst`` (scoreboard depth), ``place-2.rst`` (first
 placement of both levels on the sized floorplan), ``signoff-slice-1.rst``
@@ -339,7 +359,12 @@ clean checkout), ``handoff-3.rst`` (the hand-off of Release 1.1, read back), ``r
 ``mutant-proofs-1.rst`` (proofs of the surviving mutants), ``make-signoff-3.rst`` (Release 1.2:
 the whole sign-off of a clean checkout with release runs of all five configurations) ,
 ``handoff-4.rst`` (the hand-off of all five levels, read back), ``ci-time-3.rst`` (CI beside the
-release runs) and ``ci-time-4.rst`` (CI on a quiet machine).
+release runs) and ``ci-time-4.rst`` (CI on a quiet machine). Release 1.3: ``spare-dry-run-1.rst``
+(ECO-1's patch on B0's spares), ``shift-hold-1.rst`` (the grade top's hold buffers),
+``b1-1.rst`` (ECO-2 in metal only), ``drc-b1-1.rst`` (DRC of B1's changed nets),
+``b0-bench-checks-1.rst`` (B0's bench checks), ``make-signoff-4.rst`` and ``handoff-5.rst``.
+Release 1.4: ``c0-1.rst`` (C0's repairs, bench runs, layout and own checks) and
+``signoff-c0-1.rst`` (C0's whole sign-off and release runs).
 
 ``signoff.csv`` holds each level's main figures as the sign-off command wrote them with
 ``--record`` (the slice's and the top's from ``make-signoff-1``, unchanged by
