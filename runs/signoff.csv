@@ -122,6 +122,25 @@ tpe_top_b1,setup_slack_ns,0.030369
 tpe_top_b1,synth_cells,19496
 tpe_top_b1,timed_endpoints,71963
 tpe_top_b1,wire_length_um,561069
+tpe_top_c0,bench_accepted_per_kcycle,1000
+tpe_top_c0,bench_alloc_per_kcycle,1000
+tpe_top_c0,bench_hit_latency_cycles,10
+tpe_top_c0,bench_window_end_ns,4070
+tpe_top_c0,bench_window_start_ns,1070
+tpe_top_c0,bench_workload_accepted_per_kcycle,598
+tpe_top_c0,cell_area_um2,6194.17
+tpe_top_c0,core_area_um2,199956
+tpe_top_c0,die_area_um2,199956
+tpe_top_c0,excepted_endpoints,40882
+tpe_top_c0,exceptions,13
+tpe_top_c0,hold_slack_ns,0.015069
+tpe_top_c0,max_delays_ns,15
+tpe_top_c0,period_ns,1
+tpe_top_c0,power_mw,227.303
+tpe_top_c0,setup_slack_ns,0.035981
+tpe_top_c0,synth_cells,19533
+tpe_top_c0,timed_endpoints,72115
+tpe_top_c0,wire_length_um,550360
 tpe_top_eco1,bench_accepted_per_kcycle,1000
 tpe_top_eco1,bench_hit_latency_cycles,10
 tpe_top_eco1,bench_window_end_ns,4442
