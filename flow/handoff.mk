@@ -150,3 +150,12 @@ handoff-check: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/$(level)/readba
 	  $(HANDOFF_DIR)/$(level) --flow-report $(or $(handoff_flow_report_$(level)),$(call handoff_flow_report,$(level))) \
 	  --work $(HANDOFF_WORK)/$(level) --modes $(HANDOFF_MODES) $(call handoff_block_netlists,$(level)) || status=1;) \
 	exit $$status
+
+# the read-back of C0's two levels alone
+.PHONY: handoff-check-c0
+handoff-check-c0: $(foreach level,$(C0_LEVELS),$(HANDOFF_WORK)/$(level)/readback.done)
+	status=0; \
+	$(foreach level,$(C0_LEVELS),$(PYTHON) tests/check_handoff.py $(call handoff_design,$(level)) \
+	  $(HANDOFF_DIR)/$(level) --flow-report $(call handoff_flow_report,$(level)) \
+	  --work $(HANDOFF_WORK)/$(level) --modes $(HANDOFF_MODES) $(call handoff_block_netlists,$(level)) || status=1;) \
+	exit $$status
