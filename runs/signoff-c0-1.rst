@@ -150,4 +150,6 @@ Not run
 
 The release runs are in ``README.rst``, section Release 1.4. DRC ran on the command's draw of
 windows only (44 of the slice's 216, 408 of the top's 2,040). The hand-off of both C0 levels was
-built (``make handoff``) but not read back with ``make handoff-check``.
+built (``make handoff``) and read back (``make handoff-check-c0``): func setup and hold +37.65 and
++16.84 ps at the slice and +32.25 and +15.18 ps at the top, against the final reports' +37.7,
++16.8, +32.2 and +15.2 ps.
