@@ -119,6 +119,20 @@ Top, from the run's log::
     N/A   record       19 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS tpe_top_c0: 30 passed; not applicable: antenna, rebuilt, faults, record
 
+Release runs
+------------
+
+After the records, ``signoff run signoff/LEVEL.toml --release`` on the same build (in folders of
+their own) gave::
+
+    SIGNOFF PASS tpe_slice_c0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS tpe_top_c0: 31 passed; not applicable: antenna, rebuilt, faults
+    PASS  record       21 of 21 items passed
+
+The slice's release run took 56 min on 4 threads beside the top's record run, and the top's
+78 min on 10 threads.
+
 Survivors
 ---------
 
@@ -148,7 +162,7 @@ Top (28 of 30, control 19 of 20, one set aside by the command's rule):
 Not run
 -------
 
-The release runs are in ``README.rst``, section Release 1.4. DRC ran on the command's draw of
+DRC ran on the command's draw of
 windows only (44 of the slice's 216, 408 of the top's 2,040). The hand-off of both C0 levels was
 built (``make handoff``) and read back (``make handoff-check-c0``): func setup and hold +37.65 and
 +16.84 ps at the slice and +32.25 and +15.18 ps at the top, against the final reports' +37.7,
